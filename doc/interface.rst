@@ -1,0 +1,352 @@
+Zamora-SLM interface
+====================
+
+Zamora-SLM (``zamora_slm``) takes the DMRS resource elements (REs) and the decoded SCIs of each received sidelink slot, estimates every claimed channel, keeps per-peer channel state, and sends one report a slot with a hypothetical BLER for each active unicast peer under 16 MCS hypotheses.
+This note gives what is seen at the ports and registers.
+The algorithms and their fixed-point rules are in the plan (doc/plan.rst, section Arithmetic).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.41 GHz (709 ps). Everything but the register slave runs on it.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous. Synchronized by two flops on ``clk``.
+   * - ``axil_clk``
+     - out
+     - Register clock, ``clk`` divided by 2 (1,418 ps), forwarded for the AXI4-Lite master. Its high phase lasts one ``clk`` period.
+   * - ``axil_rst_n``
+     - in
+     - Register-domain reset, active low, asynchronous.
+
+Both resets must be held for at least 8 ``clk`` cycles with ``clk`` running.
+``axil_clk`` stops only while both resets are asserted together.
+A reset of either domain alone leaves ``axil_clk`` running.
+
+Slot processing
+---------------
+
+A slot is handled in this order:
+
+1. Intake. RE beats are written to the RE banks and SCI words are stored, each as it arrives. The SCI list is closed by its end marker and the RE data by ``s_re_tlast``.
+2. Start. Processing of the slot starts once both have arrived, the previous slot has finished, and no link operation is executing.
+3. Skip check. If the latest transmit mask marks the slot's tag, the slot is skipped and only its summary beat is sent.
+4. Lookup. Each stored claim's (source ID, destination ID) is looked up in the peer-ID table.
+5. Collision resolution and estimation. Each (subchannel, DMRS port) pair with exactly one claimant is estimated as a job, if that claimant's link is in the table. Pairs with two or more claimants are dropped for all of them, and each dropped pair of a known peer is counted in that peer's state.
+6. State update. Each job result is filtered into the peer's channel-state and peer-state words, in job order.
+7. SINR and report. For every active peer in index order the block computes 16 BLER values and sends a record. A summary beat with ``m_rpt_tlast`` ends the slot's report.
+
+The RE stream of the next slot is held off (``s_re_tready`` low) from the current slot's ``s_re_tlast`` until the current slot's estimation has read its last RE, or the slot is skipped.
+The SCI link is held off (``sci_ready`` low) from the current slot's end marker until the slot's last job has been dispatched, or the slot is skipped.
+A slot's report is complete within 24,000 ``clk`` cycles of its last RE beat when ``m_rpt_tready`` is held high.
+
+RE stream (AXI4-Stream slave)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``s_re_tdata[127:0]``
+     - in
+     - Four REs. RE ``j`` of the beat is in bits ``[32j+31:32j]``, with I in the low 16 bits and Q in the high 16 bits, both two's complement.
+   * - ``s_re_tvalid``
+     - in
+     - Beat valid.
+   * - ``s_re_tready``
+     - out
+     - Beat accepted when high together with ``s_re_tvalid``.
+   * - ``s_re_tlast``
+     - in
+     - Last beat of the slot.
+   * - ``s_re_tuser``
+     - in
+     - First beat of the slot.
+
+A slot's RE data is 8 blocks, sent in order of block index ``p = 4 * antenna + symbol`` (antenna 0 to 1, DMRS symbol 0 to 3).
+Each block holds the DMRS REs of the configured band in increasing frequency, six a PRB (comb 0 of DMRS type 1), which is ``15 * N_SUBCH`` beats.
+DMRS RE ``m`` of a block (m from 0 at the band's lowest subcarrier) is RE ``m mod 4`` of beat ``m / 4``.
+A slot is therefore ``120 * N_SUBCH`` beats (3,240 at 27 subchannels).
+
+- The beat with ``s_re_tlast`` ends the slot's RE data.
+- A beat with ``s_re_tuser`` restarts the beat count at 0 for a new slot.
+- Beats past ``120 * N_SUBCH`` are accepted and discarded.
+- If ``s_re_tlast`` arrives on a beat other than number ``120 * N_SUBCH - 1``, or ``s_re_tuser`` arrives on a beat other than the first, ``STATUS.re_framing`` is set and the slot's summary beat has its framing flag set. The slot is still processed. Places that the slot did not write hold older data.
+
+SCI link (valid/ready slave)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``sci_data[63:0]``
+     - in
+     - One SCI word, below.
+   * - ``sci_valid``
+     - in
+     - Word valid.
+   * - ``sci_ready``
+     - out
+     - Word accepted when high together with ``sci_valid``.
+
+.. list-table:: SCI word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``src_id``
+     - Source layer-1 ID
+   * - 23:8
+     - ``dst_id``
+     - Destination layer-1 ID
+   * - 28:24
+     - ``first_subch``
+     - First subchannel of the claim
+   * - 33:29
+     - ``num_subch``
+     - Number of subchannels claimed (0 claims nothing)
+   * - 35:34
+     - ``port_mask``
+     - DMRS ports used: bit 0 port 1000, bit 1 port 1001, both for rank 2
+   * - 51:36
+     - ``n_id``
+     - DMRS scrambling identity (PSCCH CRC, 16 bits)
+   * - 54:52
+     - ``slot_tag``
+     - Tag of the slot the word belongs to (slot number modulo 8)
+   * - 61:55
+     - ``slot_num``
+     - Slot number within the frame, used in the DMRS sequence (read from the end marker)
+   * - 62
+     - reserved
+     - Ignored
+   * - 63
+     - ``end``
+     - End marker. Closes the slot's list. Its claim fields are ignored.
+
+- Claims are stored in arrival order, up to 64 a slot. Further claims are discarded, and the slot's summary and ``STATUS.sci_overflow`` flag it.
+- At the end marker, stored claims whose ``slot_tag`` differs from the marker's are discarded and counted as stale (``STATUS.sci_stale``, and the summary).
+- Subchannels at or above ``N_SUBCH`` are ignored, so a claim is clipped to the configured band.
+- A slot with no claims is still closed by its end marker, and its report holds every active peer.
+
+Timer
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``tmr_slot``
+     - in
+     - Slot strobe, one ``clk`` cycle. Loads the transmit mask.
+   * - ``tmr_tx_mask[7:0]``
+     - in
+     - Bit ``t`` is 1 if the UE transmitted in the slot whose tag is ``t``. Sampled when ``tmr_slot`` is high.
+
+The mask register resets to 0.
+The skip check reads the mask register as it is in the cycle that the slot's processing starts.
+
+Report stream (AXI4-Stream master)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``m_rpt_tdata[63:0]``
+     - out
+     - Report beat, below.
+   * - ``m_rpt_tvalid``
+     - out
+     - Beat valid. Once high, it stays high with the beat unchanged until accepted.
+   * - ``m_rpt_tready``
+     - in
+     - Beat accepted when high together with ``m_rpt_tvalid``.
+   * - ``m_rpt_tlast``
+     - out
+     - High on the slot's summary beat only.
+
+A slot's report is a record for each active peer in increasing peer index, then one summary beat.
+A record is a header beat followed by four BLER beats.
+BLER beat ``b`` (0 to 3) holds the values of MCS ``4b`` to ``4b+3``, MCS ``4b`` in bits ``[15:0]``.
+A BLER value is the block error rate times 65,535, rounded as the plan gives, or ``0xFFFF`` for a peer that has no valid subchannel.
+A skipped slot sends its summary beat alone.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - peer index
+   * - 7
+     - 0
+   * - 12:8
+     - number of valid subchannels used (0 to 27)
+   * - 15:13
+     - slot tag
+   * - 59:16
+     - 0
+   * - 63:60
+     - ``0x1``
+
+.. list-table:: Summary beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - claims stored (0 to 64)
+   * - 7
+     - slot skipped (transmit slot)
+   * - 14:8
+     - jobs estimated (0 to 54)
+   * - 15
+     - claims overflowed
+   * - 22:16
+     - dropped (peer, subchannel, port) claims of known peers
+   * - 23
+     - RE framing error
+   * - 31:24
+     - peers reported (0 to 128)
+   * - 34:32
+     - slot tag
+   * - 41:35
+     - slot number
+   * - 48:42
+     - stale claims discarded
+   * - 59:49
+     - 0
+   * - 63:60
+     - ``0xF``
+
+Registers (AXI4-Lite slave on ``axil_clk``)
+-------------------------------------------
+
+The ports are ``s_axil_awaddr[7:0]``, ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_araddr[7:0]``, ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid`` and ``s_axil_rready``.
+AWPROT and ARPROT are not implemented.
+Address bits 1:0 are ignored.
+
+- One write and one read are handled at a time. A write address and its data are taken in the same cycle, once both are valid and no write response is waiting. A read address is taken when no read response is waiting.
+- ``s_axil_wstrb`` selects the bytes written. A write to a read-only field or an unmapped address is ignored and answered OKAY. A read of an unmapped address returns 0 with OKAY.
+- A write to ``LINK_CMD`` is answered only when its link operation has finished. An operation waits for the current slot's processing to end, up to about 24,000 ``clk`` cycles.
+- ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while either domain is in reset and while the core sweeps its memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5A53_4C01
+     - Block identity and version
+   * - 0x04
+     - ``CONFIG``
+     - RW
+     - 0x0000_331B
+     - [4:0] ``n_subch``, subchannels in the band (values 0 and above 27 act as 27); [10:8] ``k_cs``, channel-state filter shift; [14:12] ``k_ps``, peer-state filter shift
+   * - 0x08
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``core_ready`` (RO); [1] ``slot_busy`` (RO); [2] ``link_busy`` (RO); [8] ``insert_refused``; [9] ``re_framing``; [10] ``sci_overflow``; [11] ``sci_stale``; [12] ``link_abandoned``. Bits 8 to 12 are sticky and cleared by writing 1.
+   * - 0x0C
+     - ``LINK_ID``
+     - RW
+     - 0
+     - [7:0] ``src_id``; [23:8] ``dst_id``
+   * - 0x10
+     - ``LINK_CMD``
+     - RW
+     - 0
+     - Write: [6:0] ``peer``; [8] ``insert`` (1 insert, 0 remove). Read: the last command's fields, [16] ``done``, [17] ``failed`` (insert refused or remove not found), [31:24] ``place``
+   * - 0x14
+     - ``SLOTS``
+     - RO
+     - 0
+     - [15:0] slots processed; [31:16] slots skipped (both wrap)
+
+``CONFIG`` is sampled when a slot's processing starts, so a write during a slot takes effect from the next slot.
+``slot_busy`` is 1 from a slot's start to its summary beat.
+``link_busy`` is 1 from a ``LINK_CMD`` write to its response.
+The ``SLOTS`` counters are cleared by the core reset.
+
+Peer-ID table and link operations
+---------------------------------
+
+The table has 256 places.
+A link (``src_id``, ``dst_id``) hashes to place ``h = src_id ^ dst_id[7:0] ^ dst_id[15:8]`` and may lie in places ``h`` to ``h + 7`` (modulo 256).
+
+- Insert. If the link is already in its 8 places, its peer index is replaced. Otherwise the lowest free place of the 8 takes it. With no free place the insert is refused: ``failed`` and ``STATUS.insert_refused`` are set and nothing changes. A successful insert clears the peer's channel-state and peer-state words and marks the peer active. ``place`` returns the place used.
+- Remove. If the link is found, its place is freed and its peer is marked inactive. Otherwise ``failed`` is set.
+- A lookup reads the 8 places in order and takes the first valid match.
+- The block does not check that peer indices are unique. Two links with one peer index update the same state.
+
+Link operations and lookups never meet on the table, because an operation executes only while no slot is being processed, and a slot does not start while an operation executes.
+Where a ``LINK_CMD`` write and a slot's start become possible in the same cycle, the link operation goes first.
+
+Reset behaviour
+---------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Core reset (``rst_n`` low):
+
+- ``s_re_tready``, ``sci_ready`` and ``m_rpt_tvalid`` are low. ``tmr_slot`` is ignored.
+- After release the core clears all 18 state banks and the peer-ID table, one address a cycle, 256 cycles. ``STATUS.core_ready`` then rises and the core ports accept transfers.
+- Any slot in progress is lost. Its report stops where it was, without a summary beat.
+- The register domain holds off new AXI4-Lite transfers while the core is in reset or sweeping. A ``LINK_CMD`` write waiting for its operation is answered with SLVERR, and ``STATUS.link_abandoned`` is set. Register contents are kept.
+
+Register-domain reset (``axil_rst_n`` low):
+
+- All AXI4-Lite ready and valid outputs are low, and registers return to their reset values.
+- A link operation that the core has started is completed, and its response is discarded. One that it has not started is cancelled.
+- The core keeps processing, with the configuration that it sampled at the slot's start.
+
+Both resets together also stop ``axil_clk``. At power-up the register domain is held in reset for at least 4 ``axil_clk`` edges after ``axil_clk`` starts.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``test_mode``
+     - in
+     - 0 in functional mode. 1 in scan shift and capture: ``axil_clk`` then runs at the ``clk`` rate, so every chain shifts on ``clk``.
+   * - ``scan_en``
+     - in
+     - Scan shift enable, also the test enable of every clock gate.
+   * - ``scan_in[15:0]``
+     - in
+     - Chain inputs.
+   * - ``scan_out[15:0]``
+     - out
+     - Chain outputs. They are driven low until the chains are stitched in layout.
