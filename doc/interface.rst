@@ -46,7 +46,7 @@ A slot is handled in this order:
 
 The RE stream of the next slot is held off (``s_re_tready`` low) from the current slot's ``s_re_tlast`` until the current slot's estimation has read its last RE, or the slot is skipped.
 The SCI link is held off (``sci_ready`` low) from the current slot's end marker until the slot's last job has been dispatched, or the slot is skipped.
-A slot's report is complete within 24,000 ``clk`` cycles of its last RE beat when ``m_rpt_tready`` is held high.
+A slot's report is complete within 24,000 ``clk`` cycles of its last RE beat when ``m_rpt_tready`` is held high and the slot can start at its last RE beat (the previous slot has finished by then).
 
 RE stream (AXI4-Stream slave)
 -----------------------------
@@ -59,7 +59,7 @@ RE stream (AXI4-Stream slave)
      - Description
    * - ``s_re_tdata[127:0]``
      - in
-     - Four REs. RE ``j`` of the beat is in bits ``[32j+31:32j]``, with I in the low 16 bits and Q in the high 16 bits, both two's complement.
+     - Four REs. RE ``j`` of the beat is in bits ``[32j+31:32j]``, with I in the low 16 bits and Q in the high 16 bits, both two's complement from -32,767 to 32,767 (-32,768 is not used).
    * - ``s_re_tvalid``
      - in
      - Beat valid.
@@ -81,6 +81,7 @@ A slot is therefore ``120 * N_SUBCH`` beats (3,240 at 27 subchannels).
 - The beat with ``s_re_tlast`` ends the slot's RE data.
 - A beat with ``s_re_tuser`` restarts the beat count at 0 for a new slot.
 - Beats past ``120 * N_SUBCH`` are accepted and discarded.
+- The ingest maps beats with the ``n_subch`` currently in ``CONFIG``, so ``n_subch`` must not change while a slot's beats arrive.
 - If ``s_re_tlast`` arrives on a beat other than number ``120 * N_SUBCH - 1``, or ``s_re_tuser`` arrives on a beat other than the first, ``STATUS.re_framing`` is set and the slot's summary beat has its framing flag set. The slot is still processed. Places that the slot did not write hold older data.
 
 SCI link (valid/ready slave)
@@ -186,8 +187,10 @@ Report stream (AXI4-Stream master)
      - High on the slot's summary beat only.
 
 A slot's report is a record for each active peer in increasing peer index, then one summary beat.
-A record is a header beat followed by four BLER beats.
+A record is 8 beats: a header beat, four BLER beats, the peer-state correlation words of DMRS ports 1000 and 1001, and a counter beat.
 BLER beat ``b`` (0 to 3) holds the values of MCS ``4b`` to ``4b+3``, MCS ``4b`` in bits ``[15:0]``.
+The correlation beat of port ``q`` is the peer-state bank 0 word ``{peer, q}`` as the plan defines it (``tr_f``, ``ti_f``, ``fr_f``, ``fi_f`` from bit 0 up).
+The counter beat holds, from bit 0 up, ``estimates`` and ``drops`` of port 1000 and then of port 1001, 16 bits each.
 A BLER value is the block error rate times 65,535, rounded as the plan gives, or ``0xFFFF`` for a peer that has no valid subchannel.
 A skipped slot sends its summary beat alone.
 
@@ -215,7 +218,7 @@ A skipped slot sends its summary beat alone.
    * - Bits
      - Field
    * - 6:0
-     - claims stored (0 to 64)
+     - claims stored (0 to 64), stale ones included
    * - 7
      - slot skipped (transmit slot)
    * - 14:8
@@ -288,7 +291,7 @@ Address bits 1:0 are ignored.
      - ``SLOTS``
      - RO
      - 0
-     - [15:0] slots processed; [31:16] slots skipped (both wrap)
+     - [15:0] slots processed and not skipped; [31:16] slots skipped (both wrap)
 
 ``CONFIG`` is sampled when a slot's processing starts, so a write during a slot takes effect from the next slot.
 ``slot_busy`` is 1 from a slot's start to its summary beat.
@@ -302,7 +305,9 @@ The table has 256 places.
 A link (``src_id``, ``dst_id``) hashes to place ``h = src_id ^ dst_id[7:0] ^ dst_id[15:8]`` and may lie in places ``h`` to ``h + 7`` (modulo 256).
 
 - Insert. If the link is already in its 8 places, its peer index is replaced. Otherwise the lowest free place of the 8 takes it. With no free place the insert is refused: ``failed`` and ``STATUS.insert_refused`` are set and nothing changes. A successful insert clears the peer's channel-state and peer-state words and marks the peer active. ``place`` returns the place used.
-- Remove. If the link is found, its place is freed and its peer is marked inactive. Otherwise ``failed`` is set.
+- Remove. If the link is found, its place is freed and its peer is marked inactive. Otherwise ``failed`` is set. The ``peer`` field of a remove is not used.
+- An insert that replaces a link's peer index marks the new peer active and leaves the old peer's flag as it was.
+- The 8 places are probed in order ``h``, ``h + 1`` and so on, wrapping past 255, and "lowest free place" means the first free one in that order.
 - A lookup reads the 8 places in order and takes the first valid match.
 - The block does not check that peer indices are unique. Two links with one peer index update the same state.
 

@@ -221,6 +221,7 @@ If ``n`` is 0, the BLER is ``0xFFFF``. Otherwise:
 The tables ``E`` and ``BT`` are generated from these formulas by ``model/zslm_tables.py``, which writes ``rtl/zslm_tables.svh``.
 
 The engine's 4 lanes take MCS ``4g`` to ``4g + 3`` of one peer in pass ``g``, one subchannel word a cycle, so a peer takes ``4 * n_subch`` cycles.
+The engine also reads the peer's four peer-state words for its record while the passes run.
 
 Job order and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~~
