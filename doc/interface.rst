@@ -22,7 +22,7 @@ Clocks and resets
      - Core reset, active low, asynchronous. Synchronized by two flops on ``clk``.
    * - ``axil_clk``
      - out
-     - Register clock, ``clk`` divided by 2 (1,418 ps), forwarded for the AXI4-Lite master. Its high phase lasts one ``clk`` period.
+     - Register clock, ``clk`` divided by 2 (1,418 ps), forwarded for the AXI4-Lite master. It is high for half a ``clk`` period (354 ps) in every 1,418 ps, so the master must use its rising edge only.
    * - ``axil_rst_n``
      - in
      - Register-domain reset, active low, asynchronous.

@@ -255,7 +255,7 @@ Clocks, resets and modes
      - 1,418 ps
      - the register master outside
 
-- The divider is an ICG whose enable toggles every ``clk`` cycle, so ``clk_div2`` rises on every other ``clk`` edge and is high for one ``clk`` period. Its test enable is ``test_mode``, which makes ``clk_div2`` equal to ``clk`` for scan without a clock multiplexer.
+- The divider is an ICG whose enable toggles every ``clk`` cycle, so ``clk_div2`` rises on every other ``clk`` edge and is high for the high phase of that ``clk`` cycle (354 ps). Its test enable is ``test_mode``, which makes ``clk_div2`` equal to ``clk`` for scan without a clock multiplexer.
 - The clocks are related and none is asynchronous. Paths between ``clk`` and ``clk_div2`` are timed at the fast period with no exception.
 - ``rst_n`` and ``axil_rst_n`` are each synchronized by two flops on ``clk``. The logic behind uses synchronous reset, since no ASAP7 scan flop has an asynchronous reset.
 - The divider toggle is held only while both synchronized resets are asserted. The register-domain reset is made in the ``clk`` domain from the synchronized ``axil_rst_n`` and held for 8 ``clk`` cycles after the divider starts, so the register domain always sees at least 4 ``clk_div2`` edges of reset.

@@ -1,0 +1,34 @@
+// Simulation model of the fakeram7_256x32 single-port macro with a plain write.
+module fakeram7_256x32 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [31:0]  wd_in,
+  output reg  [31:0]  rd_out
+);
+
+  reg [31:0] memory [0:255];
+  integer index;
+
+  // WRITE
+  // An unknown control or address with the macro enabled spoils the whole array.
+  always @(posedge clk) begin
+    if (ce_in === 1'bx || (ce_in && (we_in === 1'bx || ^addr_in === 1'bx))) begin
+      for (index = 0; index < 256; index = index + 1)
+        memory[index] <= {32{1'bx}};
+    end else if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // READ
+  // Data is defined only after a read cycle, to catch any use of a write or idle cycle.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b0)
+      rd_out <= memory[addr_in];
+    else
+      rd_out <= {32{1'bx}};
+  end
+
+endmodule
