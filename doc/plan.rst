@@ -158,15 +158,14 @@ A job result updates its channel-state word (peer, sc) and its peer-state words 
      - ``sig_f``, filtered ``16 * L(S)``
    * - 31:16
      - ``noise_f``, filtered ``16 * L(N)``
-   * - 39:32
-     - ``count``, estimates, saturating at 255
-   * - 62:40
+   * - 62:32
      - 0
    * - 63
      - ``valid``
 
-- If ``valid`` is 0: ``sig_f = 16 * L(S)``, ``noise_f = 16 * L(N)``, ``count = 1``, ``valid = 1``.
-- Otherwise: ``sig_f += (16 * L(S) - sig_f) >> k_cs``, ``noise_f`` alike, ``count = min(count + 1, 255)``.
+- If ``valid`` is 0: ``sig_f = 16 * L(S)``, ``noise_f = 16 * L(N)`` and ``valid = 1``.
+- Otherwise: ``sig_f += (16 * L(S) - sig_f) >> k_cs`` and ``noise_f`` alike.
+- The number of estimates is kept per peer and port in the peer-state words, not per subchannel.
 
 .. list-table:: Peer-state words
    :header-rows: 1

@@ -172,16 +172,15 @@ def unpack_re(data, j):
 
 
 class ChannelWord:
-    __slots__ = ("sig", "noise", "count", "valid")
+    __slots__ = ("sig", "noise", "valid")
 
     def __init__(self):
         self.sig = 0
         self.noise = 0
-        self.count = 0
         self.valid = 0
 
     def pack(self):
-        return self.sig | (self.noise << 16) | (self.count << 32) | (self.valid << 63)
+        return self.sig | (self.noise << 16) | (self.valid << 63)
 
 
 class PeerWord:
@@ -474,12 +473,10 @@ class ZamoraModel:
         if not word.valid:
             word.sig = signal_log
             word.noise = noise_log
-            word.count = 1
             word.valid = 1
         else:
             word.sig += (signal_log - word.sig) >> k_cs
             word.noise += (noise_log - word.noise) >> k_cs
-            word.count = min(word.count + 1, 255)
 
     def update_peer(self, word, sums, k_ps):
         tr, ti = norm16(sums["Tr"], sums["Ti"])
