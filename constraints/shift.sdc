@@ -1,0 +1,88 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+
+# In test mode the divider clock gate stays open, so clk_div2 is clk.
+create_generated_clock -name clk_div2 -source [get_ports clk] -divide_by 1 [get_pins u_clocks.u_div_gate.u_icg/GCLK]
+
+# axil_clk is clk_div2 forwarded on its port, and the register master is timed against it there.
+create_generated_clock -name axil_clk -source [get_pins u_clocks.u_div_gate.u_icg/GCLK] -master_clock clk_div2 -divide_by 1 [get_ports axil_clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift mode holds the scan enable high, so every scan flop takes its chain input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Shift mode holds the test mode high, so the divider clock gate passes every clk edge and all chains shift on one clock.
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their own delays carry 10% either way.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# RE stream
+set re_inputs [get_ports {s_re_tdata[*] s_re_tvalid s_re_tlast s_re_tuser}]
+set_input_delay {*}$core_clock -max 320 $re_inputs
+set_input_delay {*}$core_clock -min 0 $re_inputs
+set_output_delay {*}$core_clock -max 320 [get_ports s_re_tready]
+set_output_delay {*}$core_clock -min 0 [get_ports s_re_tready]
+
+# SCI link
+set sci_inputs [get_ports {sci_data[*] sci_valid}]
+set_input_delay {*}$core_clock -max 280 $sci_inputs
+set_input_delay {*}$core_clock -min 0 $sci_inputs
+set_output_delay {*}$core_clock -max 280 [get_ports sci_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports sci_ready]
+
+# timer
+set timer_inputs [get_ports {tmr_slot tmr_tx_mask[*]}]
+set_input_delay {*}$core_clock -max 355 $timer_inputs
+set_input_delay {*}$core_clock -min 0 $timer_inputs
+
+# report stream
+set report_outputs [get_ports {m_rpt_tdata[*] m_rpt_tvalid m_rpt_tlast}]
+set_output_delay {*}$core_clock -max 285 $report_outputs
+set_output_delay {*}$core_clock -min 0 $report_outputs
+set_input_delay {*}$core_clock -max 285 [get_ports m_rpt_tready]
+set_input_delay {*}$core_clock -min 0 [get_ports m_rpt_tready]
+
+# AXI4-Lite, against the forwarded clock at its port
+set axil_inputs [get_ports -filter "direction == input" s_axil_*]
+set axil_outputs [get_ports -filter "direction == output" s_axil_*]
+set_input_delay -clock axil_clk -max 640 $axil_inputs
+set_input_delay -clock axil_clk -min 0 $axil_inputs
+set_output_delay -clock axil_clk -max 640 $axil_outputs
+set_output_delay -clock axil_clk -min 0 $axil_outputs
+
+# scan chains, with 7 ns of the cycle for the tester each way
+set_input_delay {*}$core_clock -max 7000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 7000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# RESETS
+# rst_n and axil_rst_n are asynchronous and reach only the first stages of their two-flop synchronizers on clk. The bound is the functional one, so that the same wire serves both modes.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}] 709
+
+# The synchronizers need no hold check on the raw resets, which change at any time.
+set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
