@@ -326,46 +326,52 @@ module zamora_slm #(
   end
 
   // STATE UPDATE
-  logic        sinr_rd_valid;
-  logic [3:0]  sinr_rd_bank;
-  logic [7:0]  sinr_rd_addr;
-  logic [63:0] sinr_rd_data;
+  logic         sinr_rd_valid;
+  logic [3:0]   sinr_rd_bank;
+  logic [7:0]   sinr_rd_addr;
+  logic [63:0]  sinr_rd_data;
+  logic         sinr_ps_rd_valid;
+  logic [7:0]   sinr_ps_rd_addr;
+  logic [127:0] sinr_ps_rd_data;
 
   zslm_state_update #(
     .N_LANES (N_LANES)
   ) u_state (
-    .clk           (clk),
-    .rst           (core_rst),
-    .est_phase     (est_phase),
-    .sinr_phase    (sinr_phase),
-    .res_valid     (res_valid),
-    .res_seq       (res_seq),
-    .res_peer      (res_peer),
-    .res_subch     (res_subch),
-    .res_port      (res_port),
-    .res_s         (res_s),
-    .res_n         (res_n),
-    .res_tr        (res_tr),
-    .res_ti        (res_ti),
-    .res_fr        (res_fr),
-    .res_fi        (res_fi),
-    .seq_reset     (seq_reset),
-    .drop_valid    (drop_valid),
-    .drop_peer     (drop_peer),
-    .drop_port     (drop_port),
-    .clear_valid   (clear_valid),
-    .clear_peer    (clear_peer),
-    .k_cs          (slot_k_cs),
-    .k_ps          (slot_k_ps),
-    .sinr_rd_valid (sinr_rd_valid),
-    .sinr_rd_bank  (sinr_rd_bank),
-    .sinr_rd_addr  (sinr_rd_addr),
-    .res_ready     (res_ready),
-    .drop_ready    (drop_ready),
-    .clear_done    (clear_done),
-    .state_idle    (state_idle),
-    .sweep_done    (state_sweep_done),
-    .sinr_rd_data  (sinr_rd_data)
+    .clk              (clk),
+    .rst              (core_rst),
+    .est_phase        (est_phase),
+    .sinr_phase       (sinr_phase),
+    .res_valid        (res_valid),
+    .res_seq          (res_seq),
+    .res_peer         (res_peer),
+    .res_subch        (res_subch),
+    .res_port         (res_port),
+    .res_s            (res_s),
+    .res_n            (res_n),
+    .res_tr           (res_tr),
+    .res_ti           (res_ti),
+    .res_fr           (res_fr),
+    .res_fi           (res_fi),
+    .seq_reset        (seq_reset),
+    .drop_valid       (drop_valid),
+    .drop_peer        (drop_peer),
+    .drop_port        (drop_port),
+    .clear_valid      (clear_valid),
+    .clear_peer       (clear_peer),
+    .k_cs             (slot_k_cs),
+    .k_ps             (slot_k_ps),
+    .sinr_rd_valid    (sinr_rd_valid),
+    .sinr_rd_bank     (sinr_rd_bank),
+    .sinr_rd_addr     (sinr_rd_addr),
+    .sinr_ps_rd_valid (sinr_ps_rd_valid),
+    .sinr_ps_rd_addr  (sinr_ps_rd_addr),
+    .res_ready        (res_ready),
+    .drop_ready       (drop_ready),
+    .clear_done       (clear_done),
+    .state_idle       (state_idle),
+    .sweep_done       (state_sweep_done),
+    .sinr_rd_data     (sinr_rd_data),
+    .sinr_ps_rd_data  (sinr_ps_rd_data)
   );
 
   // SINR ENGINE
@@ -375,26 +381,35 @@ module zamora_slm #(
   logic [4:0]   rec_nvalid;
   logic [2:0]   rec_tag;
   logic [255:0] rec_bler;
+  logic [63:0]  rec_corr0;
+  logic [63:0]  rec_corr1;
+  logic [63:0]  rec_counts;
 
   zslm_sinr u_sinr (
-    .clk           (clk),
-    .rst           (core_rst),
-    .scan_en       (scan_en),
-    .sinr_start    (sinr_start),
-    .sinr_n_subch  (sinr_n_subch),
-    .sinr_active   (sinr_active),
-    .sinr_slot_tag (sinr_slot_tag),
-    .sinr_rd_data  (sinr_rd_data),
-    .rec_ready     (rec_ready),
-    .sinr_rd_valid (sinr_rd_valid),
-    .sinr_rd_bank  (sinr_rd_bank),
-    .sinr_rd_addr  (sinr_rd_addr),
-    .sinr_done     (sinr_done),
-    .rec_valid     (rec_valid),
-    .rec_peer      (rec_peer),
-    .rec_nvalid    (rec_nvalid),
-    .rec_tag       (rec_tag),
-    .rec_bler      (rec_bler)
+    .clk              (clk),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .sinr_start       (sinr_start),
+    .sinr_n_subch     (sinr_n_subch),
+    .sinr_active      (sinr_active),
+    .sinr_slot_tag    (sinr_slot_tag),
+    .sinr_rd_data     (sinr_rd_data),
+    .sinr_ps_rd_data  (sinr_ps_rd_data),
+    .rec_ready        (rec_ready),
+    .sinr_rd_valid    (sinr_rd_valid),
+    .sinr_rd_bank     (sinr_rd_bank),
+    .sinr_rd_addr     (sinr_rd_addr),
+    .sinr_ps_rd_valid (sinr_ps_rd_valid),
+    .sinr_ps_rd_addr  (sinr_ps_rd_addr),
+    .sinr_done        (sinr_done),
+    .rec_valid        (rec_valid),
+    .rec_peer         (rec_peer),
+    .rec_nvalid       (rec_nvalid),
+    .rec_tag          (rec_tag),
+    .rec_bler         (rec_bler),
+    .rec_corr0        (rec_corr0),
+    .rec_corr1        (rec_corr1),
+    .rec_counts       (rec_counts)
   );
 
   // REPORT
@@ -406,6 +421,9 @@ module zamora_slm #(
     .rec_nvalid    (rec_nvalid),
     .rec_tag       (rec_tag),
     .rec_bler      (rec_bler),
+    .rec_corr0     (rec_corr0),
+    .rec_corr1     (rec_corr1),
+    .rec_counts    (rec_counts),
     .summary_valid (summary_valid),
     .summary_data  (summary_data),
     .m_rpt_tready  (m_rpt_tready),

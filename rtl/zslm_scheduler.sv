@@ -1109,21 +1109,21 @@ module zslm_scheduler #(
   assign event_toggle = event_q;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) (job_valid_q & (job_valid_q - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) (job_valid_q & ~lane_idle) == '0);
-  assert property (@(posedge clk) disable iff (rst) (job_valid_q == '0) || hold_valid);
-  assert property (@(posedge clk) disable iff (rst) (job_valid_q == '0 && !drop_valid_q) || est_phase_q);
-  assert property (@(posedge clk) disable iff (rst) !(est_phase_q && sinr_phase_q));
-  assert property (@(posedge clk) disable iff (rst) queue_count <= 3'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !(queue_pop && queue_count == '0));
-  assert property (@(posedge clk) disable iff (rst) !(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)));
-  assert property (@(posedge clk) disable iff (rst) lookup_reserved <= 3'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !(table_write && issue_busy));
-  assert property (@(posedge clk) disable iff (rst) !(read1_valid && link_mode && slot_busy_q));
-  assert property (@(posedge clk) disable iff (rst) !(start_link && (est_phase_q || sinr_phase_q)));
-  assert property (@(posedge clk) disable iff (rst) !(sci_take_q && list_closed));
-  assert property (@(posedge clk) disable iff (rst) !$past(drop_valid_q && !drop_ready)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (job_valid_q & (job_valid_q - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (job_valid_q & ~lane_idle) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (job_valid_q == '0) || hold_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (job_valid_q == '0 && !drop_valid_q) || est_phase_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(est_phase_q && sinr_phase_q));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count <= 3'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(queue_pop && queue_count == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) lookup_reserved <= 3'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(table_write && issue_busy));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read1_valid && link_mode && slot_busy_q));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(start_link && (est_phase_q || sinr_phase_q)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sci_take_q && list_closed));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(drop_valid_q && !drop_ready)
                    || (drop_valid_q && drop_peer_q == $past(drop_peer_q) && drop_port_q == $past(drop_port_q)));
-  assert property (@(posedge clk) disable iff (rst) !$past(summary_valid_q && !summary_ready) || summary_valid_q);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !$past(summary_valid_q && !summary_ready) || summary_valid_q);
 
 endmodule
