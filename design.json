@@ -13,6 +13,7 @@
     "rtl/zslm_re_read.sv",
     "rtl/zslm_dmrs_gen.sv",
     "rtl/zslm_multiply.sv",
+    "rtl/zslm_square.sv",
     "rtl/zslm_lane.sv",
     "rtl/zslm_log2.sv",
     "rtl/zslm_state_update.sv",
