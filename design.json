@@ -77,7 +77,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

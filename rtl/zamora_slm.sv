@@ -1,6 +1,6 @@
 // Sidelink channel-quality monitor, top level.
 module zamora_slm #(
-  parameter int N_LANES = 6
+  parameter int N_LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

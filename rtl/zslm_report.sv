@@ -28,6 +28,14 @@ module zslm_report (
 
   send_state_t send_state;
   logic [2:0]  beat_index;
+  logic        beat_valid;
+  logic        beat_last;
+  logic [63:0] beat_data;
+  logic        beat_take;
+  logic        skid_valid;
+  logic        skid_last;
+  logic [63:0] skid_data;
+  logic        out_load;
   logic        load;
   logic        load_header;
   logic        load_body;
@@ -36,8 +44,8 @@ module zslm_report (
   logic [63:0] header_beat;
   logic [63:0] body_beat;
 
-  // The output register takes a new beat when it is empty or its beat leaves now.
-  assign load = !m_rpt_tvalid || m_rpt_tready;
+  // The beat register takes a new beat when it is empty or its beat moves on now.
+  assign load = !beat_valid || beat_take;
   assign load_header = load && (send_state == SEND_IDLE) && rec_valid;
   assign load_summary = load && (send_state == SEND_IDLE) && !rec_valid && summary_valid;
   assign load_body = load && (send_state == SEND_RECORD);
@@ -100,24 +108,54 @@ module zslm_report (
     end
   end
 
-  // OUTPUT REGISTER
+  // BEAT REGISTER
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_rpt_tvalid <= 1'b0;
-      m_rpt_tlast <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
     end else if (load) begin
-      m_rpt_tvalid <= load_header || load_body || load_summary;
-      m_rpt_tlast <= load_summary;
+      beat_valid <= load_header || load_body || load_summary;
+      beat_last <= load_summary;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_header) begin
-      m_rpt_tdata <= header_beat;
+      beat_data <= header_beat;
     end else if (load_body) begin
-      m_rpt_tdata <= body_beat;
+      beat_data <= body_beat;
     end else if (load_summary) begin
-      m_rpt_tdata <= summary_data;
+      beat_data <= summary_data;
+    end
+  end
+
+  // OUTPUT AND SKID REGISTERS
+  // m_rpt_tready arrives late in the cycle, so it only enables these two registers.
+  // A beat is taken from the beat register whenever the skid register is empty.
+  assign beat_take = beat_valid && !skid_valid;
+  assign out_load = !m_rpt_tvalid || m_rpt_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_rpt_tvalid <= 1'b0;
+      m_rpt_tlast <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_last <= 1'b0;
+    end else if (out_load) begin
+      m_rpt_tvalid <= skid_valid || beat_take;
+      m_rpt_tlast <= skid_valid ? skid_last : beat_last;
+      skid_valid <= 1'b0;
+    end else if (beat_take) begin
+      skid_valid <= 1'b1;
+      skid_last <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      m_rpt_tdata <= skid_valid ? skid_data : beat_data;
+    end else if (beat_take) begin
+      skid_data <= beat_data;
     end
   end
 
