@@ -526,12 +526,16 @@ module zslm_sinr (
   assign bler = op_empty[TAIL_STAGES] ? 16'hFFFF : bler_table(bler_index);
   assign record_last = op_valid[TAIL_STAGES] && op_pass[TAIL_STAGES] == 2'd3 && op_lane[TAIL_STAGES] == 2'd3;
 
+  // Each value goes to its own 16-bit place, chosen by comparison with a constant.
   always_ff @(posedge gated_clk) begin
-    if (op_valid[TAIL_STAGES]) begin
-      if (op_pass[TAIL_STAGES] != 2'd3) begin
-        record_head[{op_pass[TAIL_STAGES], op_lane[TAIL_STAGES]} * 16 +: 16] <= bler;
-      end else begin
-        rec_bler[(4'd12 + 4'(op_lane[TAIL_STAGES])) * 16 +: 16] <= bler;
+    for (int place = 0; place < 12; place++) begin
+      if (op_valid[TAIL_STAGES] && {op_pass[TAIL_STAGES], op_lane[TAIL_STAGES]} == 4'(place)) begin
+        record_head[place * 16 +: 16] <= bler;
+      end
+    end
+    for (int place = 12; place < 16; place++) begin
+      if (op_valid[TAIL_STAGES] && {op_pass[TAIL_STAGES], op_lane[TAIL_STAGES]} == 4'(place)) begin
+        rec_bler[place * 16 +: 16] <= bler;
       end
     end
     if (record_last) begin
