@@ -1,0 +1,132 @@
+DESIGN = zamora_slm
+BUILD = build
+SYNTH_DIR = $(BUILD)/synth
+FLOW = $(BUILD)/flow
+SUMS = $(FLOW)/sums
+VIEWS = $(BUILD)/views
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SDC ?= constraints/func.sdc
+N_LANES ?=
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+export FLOW_HOME PYTHON_EXE N_LANES SYNTH_DIR SYNTH_LEAK_PRICE
+export FLOW_BUILD = $(FLOW)
+export SDC_FILE = $(SDC)
+export RTL_FILES = $(RTL)
+export NETLIST
+
+.PHONY: flow synth floorplan place cts route final views check-floorplan check-floorplan-bad picture clean FORCE
+.SECONDARY:
+
+flow: final views check-floorplan
+
+# CONTENT SUMS
+# A stage is redone when the sum of one of its inputs changes, not its date.
+sum = $(SUMS)$(abspath $(1)).sum
+sums = $(foreach file,$(1),$(call sum,$(file)))
+
+$(SUMS)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum /$* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Settings are summed by section of flow/config.tcl, so that a stage follows only its own.
+sections_synth = COMMON,SYNTHESIS
+sections_floorplan = COMMON,FLOORPLAN,POWER GRID,SCAN
+sections_place = COMMON,PLACEMENT,SCAN,REPAIR
+sections_cts = COMMON,CLOCK TREE,REPAIR
+sections_route = COMMON,ROUTING,REPAIR
+sections_final = COMMON,FINISH,POWER GRID
+sections_views = COMMON
+
+$(SUMS)/settings.%.sum: FORCE
+	@mkdir -p $(SUMS)
+	@awk -v want="$(sections_$*)" 'BEGIN { split(want, names, ",") } /^# [A-Z][A-Z ]*$$/ { section = substr($$0, 3) } { for (i in names) if (section == names[i]) print }' flow/config.tcl | md5sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# RUN A LAYOUT STAGE
+define layout_stage
+	@mkdir -p $(FLOW)/logs
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	$(LAYOUT) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 || { tail -30 $(FLOW)/logs/$(1).log; echo "$(1): failed, see $(FLOW)/logs/$(1).log"; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW)/logs/$(1).time
+endef
+
+# SYNTHESIS
+synth: $(NETLIST)
+$(NETLIST): $(call sums,$(RTL) $(wildcard rtl/*.svh) $(SDC) tools/synth.tcl tools/tools.mk) $(SUMS)/settings.synth.sum
+	@test -n "$(RTL)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: started"
+	@start=$$(date +%s); \
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "synth: $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/synth.time
+
+# LAYOUT
+common = flow/common.tcl tools/tools.mk tools/layout_options.tcl $(SDC)
+
+floorplan: $(FLOW)/floorplan.odb
+$(call sum,$(NETLIST)): $(NETLIST)
+$(FLOW)/floorplan.odb: $(call sums,$(NETLIST) $(common) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl) $(SUMS)/settings.floorplan.sum
+	$(call layout_stage,floorplan)
+
+place: $(FLOW)/place.odb
+$(call sum,$(FLOW)/floorplan.odb): $(FLOW)/floorplan.odb
+$(FLOW)/place.odb: $(call sums,$(FLOW)/floorplan.odb $(common) flow/place.tcl flow/scan.tcl) $(SUMS)/settings.place.sum
+	$(call layout_stage,place)
+
+cts: $(FLOW)/cts.odb
+$(call sum,$(FLOW)/place.odb): $(FLOW)/place.odb
+$(FLOW)/cts.odb: $(call sums,$(FLOW)/place.odb $(common) flow/cts.tcl) $(SUMS)/settings.cts.sum
+	$(call layout_stage,cts)
+
+route: $(FLOW)/route.odb
+$(call sum,$(FLOW)/cts.odb): $(FLOW)/cts.odb
+$(FLOW)/route.odb: $(call sums,$(FLOW)/cts.odb $(common) flow/route.tcl) $(SUMS)/settings.route.sum
+	$(call layout_stage,route)
+
+final: $(FLOW)/final.odb
+$(call sum,$(FLOW)/route.odb): $(FLOW)/route.odb
+$(FLOW)/final.odb: $(call sums,$(FLOW)/route.odb $(common) flow/finish.tcl flow/gds_merge.py) $(SUMS)/settings.final.sum
+	$(call layout_stage,finish)
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, so that no
+# other corner's delays leak into it.
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+$(call sum,$(FLOW)/final.odb): $(FLOW)/final.odb
+$(VIEWS)/$(DESIGN)_%.lib: $(call sums,$(FLOW)/final.odb $(common) flow/views.tcl) $(SUMS)/settings.views.sum
+	@mkdir -p $(VIEWS) $(FLOW)/logs
+	@VIEW_CORNER=$* VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_$*.log; exit 1; }
+	@echo "views: $@"
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
+
+# FLOORPLAN CHECK
+check-floorplan: $(FLOW)/place.odb
+	FLOORPLAN_DEF=$(FLOW)/place.def $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The check must refuse a placement with a macro turned upside down and no
+# placement blockage over the keep-out: this copy has both, and the target
+# fails if the check passes it.
+check-floorplan-bad: $(FLOW)/place.odb
+	@mkdir -p $(FLOW)/check
+	@awk '/^ *- PLACEMENT RECT/ { next } !done && /fakeram_256x128 \+ (FIXED|FIRM|PLACED)/ { sub(/\) [A-Z]+ ;/, ") S ;"); done = 1 } { print }' \
+	  $(FLOW)/place.def > $(FLOW)/check/broken.def
+	@if FLOORPLAN_DEF=$(FLOW)/check/broken.def $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW)/check/broken.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a broken DEF"; exit 1; \
+	else grep FAIL $(FLOW)/check/broken.log; echo "check-floorplan-bad: the broken DEF was refused"; fi
+
+# PICTURE
+picture: runs/$(DESIGN).png
+runs/$(DESIGN).png: $(FLOW)/final.odb flow/picture.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW) $(VIEWS)

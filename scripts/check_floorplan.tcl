@@ -1,0 +1,269 @@
+source flow/config.tcl
+
+set def_file $::env(FLOORPLAN_DEF)
+set record_file [expr {[info exists ::env(FLOORPLAN_RECORD)] ? $::env(FLOORPLAN_RECORD) : "$build/reports/floorplan_sizes.txt"}]
+set failures 0
+
+proc fail {message} {
+  puts "FAIL: $message"
+  incr ::failures
+}
+
+proc pass {message} { puts "PASS: $message" }
+
+# A check that cannot run counts as failed.
+proc check {name body} {
+  if {[catch {uplevel 1 $body} message]} { fail "$name could not run: $message" }
+}
+
+proc um {dbu} { expr {$dbu / 1000.0} }
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $def_file
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+set core_width [expr {[um [$core xMax]] - $core_x}]
+set core_height [expr {[um [$core yMax]] - $core_y}]
+set middle_y [expr {$core_y + $core_height / 2}]
+
+# SETTINGS
+check settings {
+  if {abs($core_utilization - 0.63) > 1e-6} { fail "starting utilization is set to $core_utilization, not 0.63" }
+  if {abs($core_aspect - 1.5) > 1e-6} { fail "core aspect is set to $core_aspect, not 1.5" }
+  if {$scan_chains != 16} { fail "$scan_chains scan chains are set, not 16" }
+  if {$top_signal_layer ne "M7" || [lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
+    fail "signal routing is set to end at $top_signal_layer ($signal_layers, clocks $clock_layers), not M7"
+  }
+  if {$keepout_layers ne {M1 M2 M3 M4} || $keepout_size != 20.0} { fail "keep-out is set to $keepout_size um on $keepout_layers" }
+  pass "settings: 63% start, 3:2 core, 16 chains, signals up to M7, keep-out 20 um on M1 to M4"
+}
+
+# OUTLINE AND UTILIZATION
+check outline {
+  set aspect [expr {$core_width / $core_height}]
+  if {abs($aspect - 1.5) > 0.01} { fail "core is [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.3f $aspect]" }
+  set record [open $record_file]
+  set figures [dict create {*}[string map {\n " "} [read $record]]]
+  close $record
+  set start [expr {([dict get $figures cell_area_um2] + [dict get $figures macro_area_um2]) / ($core_width * $core_height)}]
+  if {abs($start - 0.63) > 0.005} { fail "starting utilization [format %.1f [expr {100 * $start}]]%" }
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set placed [expr {$area / ($core_width * $core_height)}]
+  pass [format "core %.2f x %.2f um (aspect %.3f), starting utilization %.1f%%, placed %.1f%%" \
+    $core_width $core_height $aspect [expr {100 * $start}] [expr {100 * $placed}]]
+}
+
+# KEEP-OUT
+check keep-out {
+  set centre_x [expr {$core_x + $core_width * $keepout_x_share}]
+  set radius [expr {$keepout_size / 2}]
+  set box [lmap value [list [expr {$centre_x - $radius}] [expr {$middle_y - $radius}] [expr {$centre_x + $radius}] [expr {$middle_y + $radius}]] { expr {round($value * 1000)} }]
+  lassign $box low_x low_y high_x high_y
+  proc covers {rect} {
+    upvar low_x low_x low_y low_y high_x high_x high_y high_y
+    expr {[$rect xMin] <= $low_x + 500 && [$rect yMin] <= $low_y + 500 && [$rect xMax] >= $high_x - 500 && [$rect yMax] >= $high_y - 500}
+  }
+  set placement 0
+  foreach blockage [$block getBlockages] { if {[covers [$blockage getBBox]]} { set placement 1 } }
+  if {!$placement} { fail "no placement blockage covers the keep-out at $box" }
+  foreach layer $keepout_layers {
+    set found 0
+    foreach obstruction [$block getObstructions] {
+      if {[[[$obstruction getBBox] getTechLayer] getName] eq $layer && [covers [$obstruction getBBox]]} { set found 1 }
+    }
+    if {!$found} { fail "no $layer routing blockage covers the keep-out" }
+  }
+  set inside 0
+  foreach inst [$block getInsts] {
+    set bounds [$inst getBBox]
+    if {[$bounds xMax] > $low_x && [$bounds xMin] < $high_x && [$bounds yMax] > $low_y && [$bounds yMin] < $high_y} {
+      if {[incr inside] <= 3} { fail "[$inst getName] lies in the keep-out" }
+    }
+  }
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds xMax] > $low_x && [$bounds xMin] < $high_x && [$bounds yMax] > $low_y && [$bounds yMin] < $high_y} { fail "row [$row getName] runs through the keep-out" }
+  }
+  if {$placement && !$inside} { pass "keep-out 20 x 20 um at ([format %.1f $centre_x], [format %.1f $middle_y]) is empty and blocked" }
+}
+
+# PIN SIDES
+check pins {
+  set wrong 0
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set side ""
+    foreach {edge patterns} $pin_sides {
+      foreach pattern $patterns { if {[string match $pattern $name] && $side eq ""} { set side $edge } }
+    }
+    if {$side eq ""} { fail "port $name has no side in the settings"; continue }
+    set shape [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set found [expr {$x <= [$die xMin] + 200 ? "west" : $x >= [$die xMax] - 200 ? "east" : $y >= [$die yMax] - 200 ? "north" : "south"}]
+    if {$found ne $side} { if {[incr wrong] <= 5} { fail "port $name is on the $found edge, not $side" } }
+    if {[[$shape getTechLayer] getRoutingLevel] > 7} { fail "port $name is on [[$shape getTechLayer] getName]" }
+    if {$name eq "clk" && abs([um $y] - $middle_y) > 1.0} { fail "clk enters at y [um $y], off the midline at $middle_y" }
+  }
+  if {!$wrong} { pass "every port on its edge, clk on the midline" }
+}
+
+# MACROS
+check macros {
+  set macros {}
+  foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+  if {[llength $macros] != 35} { fail "[llength $macros] macros, not 35" }
+  set pin_side {R0 west MY east MX west R180 east}
+  set edges {}
+  foreach inst $macros {
+    set bounds [$inst getBBox]
+    set orient [$inst getOrient]
+    set row [expr {([$bounds yMin] + [$bounds yMax]) / 2 < round($middle_y * 1000) ? "south" : "north"}]
+    set allowed [expr {$row eq "south" ? {R0 MY} : {MX R180}}]
+    if {$orient ni $allowed} { fail "[$inst getName] in the $row row is $orient, which turns its clock pins away from the band" ; continue }
+    lappend edges [list $inst $row [dict get $pin_side $orient] $bounds]
+  }
+  set pairs 0
+  set channels 0
+  foreach item $edges {
+    lassign $item inst row side bounds
+    set edge_x [expr {$side eq "west" ? [$bounds xMin] : [$bounds xMax]}]
+    set nearest ""
+    set gap 1e12
+    foreach other $edges {
+      lassign $other other_inst other_row other_side other_bounds
+      if {$other_inst eq $inst || $other_row ne $row} continue
+      if {[$other_bounds yMax] <= [$bounds yMin] || [$other_bounds yMin] >= [$bounds yMax]} continue
+      set distance [expr {$side eq "west" ? $edge_x - [$other_bounds xMax] : [$other_bounds xMin] - $edge_x}]
+      if {$distance >= 0 && $distance < $gap} { set gap $distance; set nearest $other }
+    }
+    if {$nearest eq ""} { fail "[$inst getName] has no macro across its pin channel"; continue }
+    if {abs([um $gap] - $pin_channel) > 1.0} { fail "[$inst getName] has a pin channel of [um $gap] um"; continue }
+    incr channels
+    if {[lindex $nearest 2] ne $side} { incr pairs }
+  }
+  set pairs [expr {$pairs / 2}]
+  if {$pairs != 16} { fail "$pairs facing macro pairs, not 16" }
+  if {$channels == [llength $macros] && $pairs == 16} { pass "35 macros in two rows, 16 facing pairs, every pin edge on a [format %.0f $pin_channel] um channel, clock pins towards the band" }
+}
+
+# SCAN CHAINS
+check chains {
+  set flops {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^SDF[HL]x} $name]} { dict set flops $inst 0 }
+    if {[regexp {^(DFF|DHL|DLL)} $name]} { fail "[$inst getName] ($name) is no scan flop" }
+  }
+
+  # The next flop of a chain is the SI pin behind the buffers and inverter pairs
+  # that repair adds; an odd number of inverters on the way is a fault.
+  proc repeaters {net} {
+    set found {}
+    set seen {}
+    set queue [list [list $net 0]]
+    for {set depth 0} {$depth < 32 && [llength $queue]} {incr depth} {
+      set next {}
+      foreach item $queue {
+        lassign $item current parity
+        if {[dict exists $seen $current]} continue
+        dict set seen $current 1
+        lappend found $item
+        foreach term [$current getITerms] {
+          if {![$term isInputSignal]} continue
+          set inst [$term getInst]
+          set master [[$inst getMaster] getName]
+          if {![regexp {^(BUF|HB|INV|CKINV)} $master]} continue
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend next [list $output [expr {$parity ^ [regexp {^(CK)?INV} $master]}]] }
+        }
+      }
+      set queue $next
+    }
+    return $found
+  }
+  proc next_flop {net} {
+    set flops {}
+    foreach item [repeaters $net] {
+      lassign $item current parity
+      foreach term [$current getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SI"} {
+          if {$parity} { fail "[[$term getInst] getName] takes its scan input inverted" }
+          lappend flops [$term getInst]
+        }
+      }
+    }
+    return $flops
+  }
+  proc reaches_port {net port} {
+    foreach item [repeaters $net] {
+      lassign $item current parity
+      if {!$parity && $port in [lmap bterm [$current getBTerms] { $bterm getName }]} { return 1 }
+    }
+    return 0
+  }
+
+  set lengths {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "scan_in\[$chain\] is missing or unconnected"; continue }
+    set net [$port getNet]
+    set length 0
+    while 1 {
+      set next [next_flop $net]
+      if {[llength $next] == 0} break
+      if {[llength $next] > 1} { fail "chain $chain forks after $length flops"; break }
+      set inst [lindex $next 0]
+      if {![dict exists $flops $inst] || [dict get $flops $inst]} { fail "chain $chain meets [$inst getName] twice"; break }
+      dict set flops $inst 1
+      incr length
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} break
+    }
+    if {$net eq "NULL" || ![reaches_port $net "scan_out\[$chain\]"]} { fail "chain $chain does not end on scan_out\[$chain\]" }
+    lappend lengths $length
+  }
+  set left [llength [lsearch -all [dict values $flops] 0]]
+  if {$left} { fail "$left scan flops are on no chain" }
+  if {[llength $lengths] == $scan_chains} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    if {$spread > 1} { fail "chain lengths $lengths are not balanced" }
+    if {!$left && $spread <= 1} { pass "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, all [dict size $flops] flops stitched" }
+  }
+}
+
+# ROUTING LAYERS
+check layers {
+  set source [open $def_file]
+  set in_nets 0
+  set high {}
+  while {[gets $source line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 }
+    if {[regexp {^END NETS} $line]} break
+    if {$in_nets && [regexp {^\s*- (\S+)} $line -> name]} { set current $name }
+    if {$in_nets && [regexp {(ROUTED|NEW) (M8|M9) } $line]} { dict set high $current 1 }
+  }
+  close $source
+  if {[dict size $high]} { fail "[dict size $high] signal nets have wire on M8 or M9, such as [lindex [dict keys $high] 0]" }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getSWires]]} { fail "signal net [$net getName] has special wiring" }
+  }
+  if {![dict size $high]} { pass "no signal wire above M7; M8 and M9 carry only VDD and VSS" }
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failures in $def_file"
+  exit 1
+}
+puts "check_floorplan: $def_file meets the floorplan and scan targets"
+exit 0
