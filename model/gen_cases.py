@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import cmath
+import copy
 import math
 import os
 import random
@@ -13,6 +14,7 @@ from zslm_model import (  # noqa: E402
     REG_SLOTS, REG_STATUS, RES_PER_SUBCH, STATUS_CORE_READY, STATUS_INSERT_REFUSED, STATUS_LINK_BUSY,
     STATUS_SLOT_BUSY,
     STATUS_STICKY, ZamoraModel, clamp, effective_subch, link_hash, pack_re, pack_sci, peer_bler, slot_sequences,
+    unpack_re,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -608,6 +610,24 @@ def case_reg_during_slot():
     case.read(REG_LINK_CMD, LINK_CMD_CHECKED)
     case.wait_rpt(second.end)
 
+    # filter shifts written once the slot has started and long before its first update, so the
+    # slot keeps the shifts sampled at its start and only the next slot takes the new ones
+    def repeat_claims():
+        return [Claim(claim.link, claim.first, claim.num, claim.mask) for claim in second_claims]
+
+    shifted = config_word(9, 5, 4)
+    shadow = copy.deepcopy(case.model)
+    third = case.slot(3, 3, repeat_claims())
+    shadow.reg_write(REG_CONFIG, shifted)
+    if shadow.run_slot(third.beats, third.words).beats == third.result.beats:
+        raise ValueError("new filter shifts not visible in the third slot")
+    case.poll(REG_STATUS, STATUS_SLOT_BUSY, STATUS_SLOT_BUSY)
+    case.write(REG_CONFIG, shifted)
+    case.read(REG_CONFIG)
+    case.wait_rpt(third.end)
+    fourth = case.slot(4, 4, repeat_claims())
+    case.wait_rpt(fourth.end)
+
     case.idle_read_status()
     case.write(REG_STATUS, 0x00000107)
     case.read(REG_STATUS)
@@ -754,8 +774,28 @@ def case_high_subch():
         info = case.slot(slot_num % 8, slot_num, claims, marker={"src": 0xA5, "first": 31, "num": 31, "mask": 3,
                                                                  "n_id": 0xFFFF, "reserved": 1})
         case.wait_rpt(info.end)
+
+    # faint channels on new peers, so that S and N stay small enough for their low bits to show
+    faint = [case.new_link(peer) for peer in (3, 15, 28, 40, 52, 64, 76, 88)]
+    for link in faint:
+        case.insert(link)
+    case.configure(8, 3, 3)
+    claims = [Claim(link, sc, 1, 1 << (sc % 2), level=(2.0, 4.0, 8.0, 16.0)[sc % 4]) for sc, link in enumerate(faint)]
+    info = case.slot(5, 37, claims, noise=1.5)
+    if max(abs(v) for pair in beat_values(info) for v in pair) > 64:
+        raise ValueError("faint slot REs are not small")
+    if max(max(sums["S"], sums["N"]) for sums in info.result.sums) >= 1 << 16:
+        raise ValueError("faint slot sums are not small")
+    case.wait_rpt(info.end)
     case.idle_read_status()
     return case.finish()
+
+
+def beat_values(info):
+    per_block = 15 * info.n_subch
+    for _, _, data in info.beats[:8 * per_block]:
+        for j in range(4):
+            yield unpack_re(data, j)
 
 
 def case_errors():
