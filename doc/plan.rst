@@ -261,3 +261,81 @@ Clocks, resets and modes
 - Mode ``func``: ``scan_en = 0`` and ``test_mode = 0`` by case analysis. Mode ``shift``: ``scan_en = 1``, ``test_mode = 1`` and ``clk`` at 10 ns.
 - Clock gates. Each lane and the SINR engine sit behind a ``zslm_clock_gate`` (ICG) whose test enable is ``scan_en``.
 - Scan. 16 chains, balanced, stitched by location after the first global placement. SDFHx1 has only QN, so chains invert.
+
+Size
+----
+
+The lane count sets the size.
+A trial synthesis at the slow corner with the scan-ready flops gave these counts (runs/, trial synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_LANES``
+     - Cells
+     - Registers
+   * - 4
+     - 78,838
+     - 18,884
+   * - 5
+     - 88,031
+     - 20,845
+
+A lane with its DMRS generator is about 9,200 cells, most of it the four 16 by 16 multipliers, the two squarers and the 240 result bits.
+The claim store of the scheduler (64 claims of 55 bits) is about 9,500 cells.
+We set ``N_LANES = 4``, nearest the estimate of 82,000 cells, and it keeps the worst-case slot within the latency bound (see Latency).
+
+Latency
+-------
+
+The bound is 24,000 cycles from a slot's last RE beat to its summary beat, for a slot that can start at its last RE beat.
+The worst case has 27 subchannels of 10 PRBs, two peers separated by DMRS port on every subchannel (54 jobs), 64 claims and 128 active peers:
+
+- lookup and collision resolution: up to 8 table reads a claim, about 560 cycles for 64 claims, overlapped with job dispatch after the first claims
+- estimation: 54 jobs on 4 lanes is 14 rounds of 480 read cycles plus set-up (9 + subchannel cycles) and a drain of about 25 cycles, about 7,300 cycles
+- state update: pipelined behind the lanes, a few hundred cycles after the last job
+- SINR and report: 128 peers at 108 cycles is 13,824 cycles, and the 8-beat records leave the report stream idle most of the time
+
+The workload run measures 21,241 cycles at 4 lanes (bench run ``+case=workload``), which leaves about 2,700 cycles.
+At 3 lanes the estimate is about 23,700 cycles, so 3 stays the floor.
+
+Timing plan
+-----------
+
+At the slow corner a stage has 709 ps less 25 ps of uncertainty, the clock-to-Q of a flop (about 95 ps) and its setup (about 32 ps), with 5% OCV on the data path and on the unshared clock path.
+That leaves about 490 ps of logic and wire between distant flops and about 515 ps within one branch of the tree.
+After an SRAM output it leaves about 380 ps, because the fakeram clock-to-output of 218 ps carries 10% OCV (its only view is typical).
+
+- Every SRAM input is driven by a flop in the macro's pin channel and every SRAM output is captured by one. The RE select and the crossbar each take a stage of their own.
+- RE bank to lane input is 4 cycles: bank address flop (0), channel flop (1), crossbar flop (2), lane input register (3).
+- Channel-state read, update and write-back is 7 cycles: read address (0), read data flop (1), update (2 to 4), write-data flop (5), write (6).
+- Multipliers are 16 by 16 Booth trees kept in carry-save form across a register, and squarers alike.
+- ``m_rpt_tready`` arrives 285 ps into the cycle, so it enables only the report's output and skid registers.
+- The port budgets count from the mean clock arrival at the block's registers (doc/constraints.rst). The integration notes give that arrival as a requirement on the neighbours' clocks.
+
+Floorplan
+---------
+
+The flow computes the outline and the macro places from the LEF sizes and the synthesized area, so the figures below are those of the last run (runs/).
+
+- Core. Cells (11,751 um2 after synthesis) and macros (35,463 um2) at 63% give 75,000 um2, a 3:2 rectangle of 335.3 by 223.6 um with the long side east-west.
+- Macro rows. The 16 RE banks (16.72 by 84 um) take the west part of the north and south rows, 8 a row. A fakeram has all its pins on its west edge (M4), so each pair of banks faces a 12 um pin channel, one of the two mirrored. The channel-state banks (16.72 by 42 um) stand two high in the east part of both rows, with a 1.08 um gap so that the router reaches their corner pins, and the two peer-state banks close the rows at the east end. The peer-ID table is at the north-west corner, next to the SCI pins. The north row is flipped so that its pins face the band.
+- Band. The logic lies in the east-west band between the rows, in data-flow order: ingest and scheduler at the west pins, crossbar and lanes in the west half, the state update between the channel-state banks, the SINR engine and report at the east edge.
+- Keep-out. 20 by 20 um centred a third of the core width from the west edge on the midline (102.8 to 122.8 um by 102.9 to 122.9 um in the last run), as a placement blockage and an M1 to M4 routing blockage. The clock enters at the west edge on the midline and its trunk passes over the keep-out on M5 and above.
+- Pins. ``clk``, ``rst_n``, the RE stream and the SCI link on the west edge; the timer and the test ports on the north edge; the report stream, the AXI4-Lite ports, ``axil_clk`` and ``axil_rst_n`` on the east edge.
+- Layers. Signals route on M2 to M7. M8 and M9 carry only the grid.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps every 2.7 um over cells and macros (the macros' supply pins are M4 stripes), M7 straps every 5.4 um, and an M8 and M9 mesh at half the bump pitch.
+The chip's bumps stand on a 20 um grid for each rail, with the other rail's grid offset by 10 um both ways.
+Sign-off feeds each rail at its bump sites on M9 (signoff/bumps.toml, generated from the flow's list of sites), not over every strap.
+The macros count 4 mW for each 256x128 and 2 mW for each smaller macro.
+With the stock strap density and 40 um bumps the drop was 8 to 9.5%, so the straps were doubled and the bump pitch set to 20 um.
+The block's own drop must stay within 3% of 0.63 V on each rail.
+
+Hierarchy
+---------
+
+The block is one flat level with no hardened partitions, so sign-off timing is flat and no timing of our own across levels is needed.

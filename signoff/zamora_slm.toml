@@ -1,10 +1,10 @@
-include = "signoff/zamora_slm.limits.toml"
+include = ["signoff/zamora_slm.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/zamora_slm.v"
-def = "build/flow/final/zamora_slm.def"
-gds = "build/flow/final/zamora_slm.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # MODES
 [[mode]]
@@ -107,10 +107,18 @@ reason = "bit 62 of an SCI word is reserved and ignored"
 
 [[allow]]
 what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
-reason = "writes are answered with OKAY or SLVERR and reads always with OKAY, so these response bits are always 0"
+names = ["s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "reads are always answered with OKAY, so both read response bits are always 0"
 
 # POWER
 [power]
 mode = "func"
-sources.VDD = [["M9", 173.08, 113.4]]
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/state_spacing_three.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/collision_pairwise.patch"
+fails = "bench"
