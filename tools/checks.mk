@@ -1,0 +1,132 @@
+CHECKS = $(BUILD)/checks
+CHECK_THREADS = 4
+CHECK_PYTHON ?= python3
+FINAL_NETLIST = $(FLOW)/final.v
+
+DESIGN_FILES := $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SLOW_LIBS = $(shell echo 'source flow/config.tcl; puts $$slow_libs' | FLOW_HOME=$(FLOW_HOME) tclsh)
+
+SIMULATE = $(SIM_TOOL) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1
+
+.PHONY: xcheck xcheck-bad scan-sim scan-sim-bad eqcheck eqcheck-bad
+
+# FOUR-STATE RESET CHECK
+XCHECK_FAULT = tests/faults/report_tvalid_reset.patch
+xcheck_models = tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/fakeram*.v))
+
+# $(1) folder that holds rtl/, $(2) log
+define xcheck_run
+$(SIMULATE) +incdir+$(1)/rtl $(addprefix $(1)/,$(DESIGN_FILES)) $(xcheck_models) tb/zslm_xcheck_tb.sv \
+  --top zslm_xcheck_tb > $(2) 2>&1 && grep -q "^XCHECK PASS" $(2)
+endef
+
+xcheck:
+	@mkdir -p $(CHECKS)/xcheck
+	@start=$$(date +%s); \
+	if $(call xcheck_run,.,$(CHECKS)/xcheck/sim.log); then \
+	  echo "xcheck: passed in $$(( $$(date +%s) - start )) s"; \
+	else grep "XCHECK" $(CHECKS)/xcheck/sim.log | head -20; echo "xcheck: FAILED, see $(CHECKS)/xcheck/sim.log"; exit 1; fi
+
+# The fault patch leaves a control output out of its reset; the check must see it.
+xcheck-bad:
+	@head -1 $(XCHECK_FAULT) | grep -q "deliberate test bug" || { echo "xcheck-bad: $(XCHECK_FAULT) is not marked as a test bug"; exit 1; }
+	@rm -rf $(CHECKS)/xcheck_bad && mkdir -p $(CHECKS)/xcheck_bad && cp -r rtl $(CHECKS)/xcheck_bad/
+	@patch -s -p1 -d $(CHECKS)/xcheck_bad < $(XCHECK_FAULT)
+	@if $(call xcheck_run,$(CHECKS)/xcheck_bad,$(CHECKS)/xcheck_bad/sim.log); then \
+	  echo "xcheck-bad: the check passed the faulty RTL"; exit 1; \
+	else grep "XCHECK" $(CHECKS)/xcheck_bad/sim.log | head -8; echo "xcheck-bad: the faulty RTL was refused"; fi
+
+# SCAN SHIFT
+scan_models = $(CHECKS)/models/cells.v tb/models/SDFH_ASAP7_75t.v tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/fakeram*.v))
+
+$(CHECKS)/models/cells.v: scripts/cell_models.tcl flow/config.tcl
+	@mkdir -p $(dir $@)
+	@CELL_MODELS=$@ yosys -q -l $(CHECKS)/models/cells.log -c scripts/cell_models.tcl > /dev/null || { tail -20 $(CHECKS)/models/cells.log; exit 1; }
+
+# Status 1: the chains do not trace from port to port; 2: the shift failed.
+# $(1) netlist, $(2) folder
+define scan_run
+mkdir -p $(2); status=0; start=$$(date +%s); \
+$(CHECK_PYTHON) scripts/scan_chains.py $(1) $(2)/chains.txt > $(2)/chains.log 2>&1 || status=1; \
+grep -E "FAIL|scan flops" $(2)/chains.log; \
+if [ -s $(2)/chains.txt ]; then \
+  $(SIMULATE) $(addprefix -v ,$(scan_models)) $(1) tb/zslm_scan_tb.sv --top zslm_scan_tb \
+    +chains=$(2)/chains.txt > $(2)/sim.log 2>&1 && grep -q "^SCAN PASS" $(2)/sim.log || status=$$((status + 2)); \
+  grep -E "^SCAN|ERROR|error" $(2)/sim.log | grep -v "marker and" | head -20; \
+else status=$$((status + 2)); fi; \
+echo "scan: $$(( $$(date +%s) - start )) s"
+endef
+
+scan-sim: $(CHECKS)/models/cells.v
+	@test -f $(FINAL_NETLIST) || { echo "scan-sim: no $(FINAL_NETLIST); the flow has not finished"; exit 1; }
+	@$(call scan_run,$(FINAL_NETLIST),$(CHECKS)/scan); \
+	if [ $$status -ne 0 ]; then echo "scan-sim: FAILED, see $(CHECKS)/scan"; exit 1; fi; echo "scan-sim: passed"
+
+# The copy has the scan inputs of two flops on chains 3 and 4 swapped.
+scan-sim-bad: $(CHECKS)/models/cells.v
+	@test -f $(FINAL_NETLIST) || { echo "scan-sim-bad: no $(FINAL_NETLIST); the flow has not finished"; exit 1; }
+	@mkdir -p $(CHECKS)/scan_bad
+	@$(CHECK_PYTHON) scripts/scan_break.py $(FINAL_NETLIST) $(CHECKS)/scan_bad/final.v
+	@$(call scan_run,$(CHECKS)/scan_bad/final.v,$(CHECKS)/scan_bad); \
+	if [ $$((status & 2)) -eq 0 ]; then echo "scan-sim-bad: the shift passed the broken netlist"; exit 1; fi; \
+	echo "scan-sim-bad: the broken netlist was refused (status $$status)"
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the resolved build folder with everything it reads in in/ below it.
+# clk_div2 is no input, and eqcheck refuses it as a clock; it follows from clk
+# through the divider's clock gate.
+EQCHECK_ROOT = $(shell readlink -f $(BUILD))/checks
+EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
+EQCHECK_BUDGET = 3600
+empty :=
+space := $(empty) $(empty)
+comma := ,
+quoted = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
+
+# $(1) netlist, $(2) folder; leaves eqcheck's exit in status
+define eqcheck_run
+test -f $(EQCHECK_STAGES)/hints.lec || { echo "eqcheck: synthesis wrote no stages in $(EQCHECK_STAGES)"; exit 1; }; \
+rm -rf $(2) && mkdir -p $(2)/in; \
+$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) -I rtl --ignore-assertions \
+  $(if $(N_LANES),-G N_LANES=$(N_LANES)) --remove-port scan_out --findings $(2)/in/findings.txt \
+  -o $(2)/in/ref.v $(DESIGN_FILES) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }; \
+$(CHECK_PYTHON) scripts/remove_outputs.py $(1) $(2)/in/final.v scan_out || exit 1; \
+cp -r $(EQCHECK_STAGES) $(2)/in/stages; \
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/final.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(DESIGN)'"; \
+  echo "verilog_design2_top: '$(DESIGN)'"; \
+  echo "liberty_files: [$(call quoted,$(SLOW_LIBS))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(CHECK_THREADS)"; \
+  echo "budget_wall_s: $(EQCHECK_BUDGET)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"; } > $(2)/job.yaml; \
+start=$$(date +%s); \
+(cd $(2) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1); status=$$?; \
+grep -E "Verdict|diagnosis" $(2)/run.log | sed 's/^.*\] //'; \
+echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"
+endef
+
+eqcheck:
+	@test -f $(FINAL_NETLIST) || { echo "eqcheck: no $(FINAL_NETLIST); the flow has not finished"; exit 1; }
+	@$(call eqcheck_run,$(FINAL_NETLIST),$(EQCHECK_ROOT)/eqcheck); \
+	if [ $$status -ne 0 ]; then echo "eqcheck: FAILED, see $(EQCHECK_ROOT)/eqcheck/run.log"; exit 1; fi; echo "eqcheck: passed"
+
+# The copy has the report stream's valid output tied high at its port buffer.
+# Only a proven difference (exit 1) counts: no answer is no demonstration.
+eqcheck-bad:
+	@test -f $(FINAL_NETLIST) || { echo "eqcheck-bad: no $(FINAL_NETLIST); the flow has not finished"; exit 1; }
+	@mkdir -p $(EQCHECK_ROOT)
+	@$(CHECK_PYTHON) scripts/netlist_fault.py $(FINAL_NETLIST) $(EQCHECK_ROOT)/altered.v high A port:m_rpt_tvalid
+	@$(call eqcheck_run,$(EQCHECK_ROOT)/altered.v,$(EQCHECK_ROOT)/eqcheck_bad); \
+	if [ $$status -ne 1 ]; then echo "eqcheck-bad: no difference proven on the altered netlist"; exit 1; fi; \
+	echo "eqcheck-bad: the altered netlist was refused"
