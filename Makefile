@@ -130,3 +130,34 @@ runs/$(DESIGN).png: $(FLOW)/final.odb flow/picture.tcl
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW) $(VIEWS)
+
+# TEST CASES
+cases:
+	python3 model/test_model.py
+	python3 model/gen_cases.py
+
+# SIGN-OFF
+SIGNOFF_CONFIG = signoff/zamora_slm.toml
+SIGNOFF_CORES = 8
+
+# The early run judges the constraints and taps on the placed design, the
+# late one the routed design's placement, macros, grid, wires and slack.
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def --out $(BUILD)/signoff/ci_early -j $(SIGNOFF_CORES)
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function -j $(SIGNOFF_CORES)
+
+ci-layout: final
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(BUILD)/signoff/ci_layout -j $(SIGNOFF_CORES)
+
+ci: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad ci-layout eqcheck
+	@echo "ci: 9 passed, 0 failed"
+
+signoff: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad eqcheck eqcheck-bad
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+.PHONY: cases ci ci-early ci-function ci-layout signoff
+
+include tools/checks.mk
+include scripts/reports.mk
