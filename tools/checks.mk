@@ -8,7 +8,7 @@ SLOW_LIBS = $(shell echo 'source flow/config.tcl; puts $$slow_libs' | FLOW_HOME=
 
 SIMULATE = $(SIM_TOOL) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1
 
-.PHONY: xcheck xcheck-bad scan-sim scan-sim-bad eqcheck eqcheck-bad
+.PHONY: xcheck xcheck-bad scan-sim scan-sim-bad equivalence equivalence-bad
 
 # FOUR-STATE RESET CHECK
 XCHECK_FAULT = tests/faults/report_tvalid_reset.patch
@@ -116,14 +116,14 @@ grep -E "Verdict|diagnosis" $(2)/run.log | sed 's/^.*\] //'; \
 echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
-eqcheck:
+equivalence:
 	@test -f $(FINAL_NETLIST) || { echo "eqcheck: no $(FINAL_NETLIST); the flow has not finished"; exit 1; }
 	@$(call eqcheck_run,$(FINAL_NETLIST),$(EQCHECK_ROOT)/eqcheck); \
 	if [ $$status -ne 0 ]; then echo "eqcheck: FAILED, see $(EQCHECK_ROOT)/eqcheck/run.log"; exit 1; fi; echo "eqcheck: passed"
 
 # The copy has the report stream's valid output tied high at its port buffer.
 # Only a proven difference (exit 1) counts: no answer is no demonstration.
-eqcheck-bad:
+equivalence-bad:
 	@test -f $(FINAL_NETLIST) || { echo "eqcheck-bad: no $(FINAL_NETLIST); the flow has not finished"; exit 1; }
 	@mkdir -p $(EQCHECK_ROOT)
 	@$(CHECK_PYTHON) scripts/netlist_fault.py $(FINAL_NETLIST) $(EQCHECK_ROOT)/altered.v high A port:m_rpt_tvalid
