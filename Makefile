@@ -151,10 +151,10 @@ ci-function:
 ci-layout: final
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(BUILD)/signoff/ci_layout -j $(SIGNOFF_CORES)
 
-ci: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad ci-layout eqcheck
+ci: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad ci-layout equivalence
 	@echo "ci: 9 passed, 0 failed"
 
-signoff: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad eqcheck eqcheck-bad
+signoff: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad equivalence equivalence-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 .PHONY: cases ci ci-early ci-function ci-layout signoff
