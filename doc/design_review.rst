@@ -80,3 +80,10 @@ Testbench runs are named by their case (``+case=NAME``, see tests/cases/README.r
      - The core-clock port budgets had no reference edge. Counted from the ``clk`` pin, 380 ps of insertion delay leaves the report outputs 76 ps short.
      - Budgets count from the mean clock arrival at the block's registers. The integration notes give that latency as a requirement on the neighbours' clock.
      - sign-off timing (``sdc`` and ``clocks`` checks); doc/integration.rst
+
+Every testbench run named above passes on the frozen RTL (commit cea9970), in the sign-off bench, gate-level and mutant checks of the first whole sign-off run (runs/first_signoff.rst).
+The assertions named above are in the RTL and hold in those runs.
+The four-state reset check (``make xcheck``) passes, and fails as it should on the planted fault ``tests/faults/report_tvalid_reset.patch``.
+The planted faults ``state_spacing_three.patch`` (the rule that R2-1 broke) and ``collision_pairwise.patch`` (the pairwise rule of DR-4) each fail the bench in sign-off's fault check.
+DR-6 is closed by the routed layout: slow-corner setup slack is +19.0 ps with OCV and uncertainty in sign-off.
+DR-7 is closed at 4 lanes with 21,241 cycles of 24,000. The requirements accept 2 lanes, which cannot meet the bound; this conflict stays recorded here.

@@ -5,6 +5,7 @@ Zamora-SLM is the sidelink channel-quality monitor of an NR V2X modem, one flat 
 It holds 35 SRAM macros and about 82,000 standard cells.
 There are no hardened partitions, so sign-off timing is already flat and needs no script of our own.
 This note is the specification: units, memories, arithmetic, clocks, modes, floorplan and budgets.
+The RTL is frozen at commit cea9970, after the first layout and sign-off run asked for no RTL change. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 The ports, registers and ordering rules are in doc/interface.rst.
 
 Units

@@ -34,6 +34,8 @@ The design has not yet had one whole sign-off run that ends in SIGNOFF PASS.
 The first run failed only on two configuration items (a constant-output entry that matched nothing, and the missing record of figures), which are fixed.
 The next whole run, `make signoff`, is what signs the block off.
 
+The RTL is frozen at commit cea9970. Open items stand in signoff/pending, which is empty.
+
 ## Building
 
 The test command, which CI runs, is `make ci`.
