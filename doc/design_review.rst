@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started, and again later by a second reading.
 Each finding below was worked as a concrete case.
-The fix is in the specification (doc/plan.rst and doc/interface.rst), and the last column names the testbench run or flow run that covers it.
-Testbench runs are named by their case (``+case=NAME``, see tests/cases/README.rst).
+The fix is in the specification (Zamora-SLM plan and Zamora-SLM interface), and the last column names the testbench run or flow run that covers it.
+Testbench runs are named by their case (``+case=NAME``), as the note Test cases lists them.
 
 .. list-table::
    :header-rows: 1
@@ -79,9 +79,9 @@ Testbench runs are named by their case (``+case=NAME``, see tests/cases/README.r
      - medium
      - The core-clock port budgets had no reference edge. Counted from the ``clk`` pin, 380 ps of insertion delay leaves the report outputs 76 ps short.
      - Budgets count from the mean clock arrival at the block's registers. The integration notes give that latency as a requirement on the neighbours' clock.
-     - sign-off timing (``sdc`` and ``clocks`` checks); doc/integration.rst
+     - sign-off timing (``sdc`` and ``clocks`` checks); Integration notes, section Clocks
 
-Every testbench run named above passes on the frozen RTL (commit cea9970), in the sign-off bench, gate-level and mutant checks of the first whole sign-off run (runs/first_signoff.rst).
+Every testbench run named above passes on the frozen RTL (commit cea9970), in the sign-off bench, gate-level and mutant checks of the first whole sign-off run (run record First whole sign-off).
 The assertions named above are in the RTL and hold in those runs.
 The four-state reset check (``make xcheck``) passes, and fails as it should on the planted fault ``tests/faults/report_tvalid_reset.patch``.
 The planted faults ``state_spacing_three.patch`` (the rule that R2-1 broke) and ``collision_pairwise.patch`` (the pairwise rule of DR-4) each fail the bench in sign-off's fault check.

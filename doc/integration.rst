@@ -52,7 +52,7 @@ Resets
 ``rst_n`` and ``axil_rst_n`` are asynchronous, active low, and synchronized inside the block.
 Hold each low for at least 8 ``clk`` cycles with ``clk`` running.
 ``axil_clk`` stops only while both are low.
-The register slave and the core ports hold off while either domain is in reset, and the core ports also during the 256-cycle memory sweep after the core reset (doc/interface.rst, Reset behaviour).
+The register slave and the core ports hold off while either domain is in reset, and the core ports also during the 256-cycle memory sweep after the core reset (Zamora-SLM interface, section Reset behaviour).
 
 Test
 ----
@@ -60,4 +60,4 @@ Test
 The block has 16 scan chains of about 1,190 flops each between ``scan_in[i]`` and ``scan_out[i]``.
 The scan flop (SDFHx1) has only an inverting output, so each stage inverts.
 Shift runs at 10 ns with ``test_mode`` and ``scan_en`` high.
-The shift-mode port budgets are derived in doc/constraints.rst.
+The shift-mode port budgets are derived in the note Zamora-SLM constraints.

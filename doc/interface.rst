@@ -3,7 +3,7 @@ Zamora-SLM interface
 
 Zamora-SLM (``zamora_slm``) takes the DMRS resource elements (REs) and the decoded SCIs of each received sidelink slot, estimates every claimed channel, keeps per-peer channel state, and sends one report a slot with a hypothetical BLER for each active unicast peer under 16 MCS hypotheses.
 This note gives what is seen at the ports and registers.
-The algorithms and their fixed-point rules are in the plan (doc/plan.rst, section Arithmetic).
+The algorithms and their fixed-point rules are in the Zamora-SLM plan, section Arithmetic.
 
 Clocks and resets
 -----------------

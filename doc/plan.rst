@@ -6,7 +6,7 @@ It holds 35 SRAM macros and about 82,000 standard cells.
 There are no hardened partitions, so sign-off timing is already flat and needs no script of our own.
 This note is the specification: units, memories, arithmetic, clocks, modes, floorplan and budgets.
 The RTL is frozen at commit cea9970, after the first layout and sign-off run asked for no RTL change. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
-The ports, registers and ordering rules are in doc/interface.rst.
+The ports, registers and ordering rules are in the Zamora-SLM interface note.
 
 Units
 -----
@@ -312,7 +312,7 @@ After an SRAM output it leaves about 380 ps, because the fakeram clock-to-output
 - Channel-state read, update and write-back is 7 cycles: read address (0), read data flop (1), update (2 to 4), write-data flop (5), write (6).
 - Multipliers are 16 by 16 Booth trees kept in carry-save form across a register, and squarers alike.
 - ``m_rpt_tready`` arrives 285 ps into the cycle, so it enables only the report's output and skid registers.
-- The port budgets count from the mean clock arrival at the block's registers (doc/constraints.rst). The integration notes give that arrival as a requirement on the neighbours' clocks.
+- The port budgets count from the mean clock arrival at the block's registers (Zamora-SLM constraints). The integration notes give that arrival as a requirement on the neighbours' clocks.
 
 Floorplan
 ---------
