@@ -50,4 +50,4 @@ Two failed, and both were configuration, not design:
 
 The deck ran on 157 of the die's 782 windows, as the command draws them. The SRAM macros are black boxes in DRC and LVS.
 Every path that touches a fakeram is an estimate, since the macros have a typical view only.
-Five mutants survive (testbench note, section Known weaknesses), none of which a test at the ports can show.
+Five mutants survive (Zamora-SLM testbench, section Known weaknesses), none of which a test at the ports can show.
