@@ -49,3 +49,13 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 judged (235,666 stock markers in 14 rules)
      - 14,091 um2 of cells, core 74,957 um2
      - first_signoff.rst
+   * - CI in a fresh clone with an empty HOME (``bash .ci/run``)
+     - 1b3bbb0
+     - routed, early and layout sign-off checks
+     - +19.0
+     - 0
+     - +7.8
+     - as above
+     - 0 router markers
+     - as above, byte for byte
+     - ci.rst
