@@ -107,6 +107,19 @@ $(VIEWS)/$(DESIGN)_%.lib: $(call sums,$(FLOW)/final.odb $(common) flow/views.tcl
 	@echo "views: $@"
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 
+# HAND-OFF
+# The views that chip integration takes, gathered in one folder.
+HANDOFF = $(BUILD)/handoff
+handoff: views
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(FLOW)/final.v $(HANDOFF)/$(DESIGN).v
+	cp $(FLOW)/final.spef $(HANDOFF)/$(DESIGN).spef
+	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(HANDOFF)/
+	cp constraints/func.sdc $(HANDOFF)/$(DESIGN)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+	@ls $(HANDOFF)
+
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW)/place.odb
 	FLOORPLAN_DEF=$(FLOW)/place.def $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -157,7 +170,7 @@ ci: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad c
 signoff: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad equivalence equivalence-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
-.PHONY: cases ci ci-early ci-function ci-layout signoff
+.PHONY: cases ci ci-early ci-function ci-layout signoff handoff
 
 include tools/checks.mk
 include scripts/reports.mk

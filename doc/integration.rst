@@ -8,7 +8,8 @@ Figures marked as estimates rest on the fakeram abstracts and their typical-only
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``: the GDS, the LEF abstract, Liberty models at the slow (SS) and fast (FF) corners, the final netlist, the SPEF and the SDC of each mode.
+``make handoff`` gathers the hand-off views in ``build/handoff/``: the GDS, the LEF abstract, Liberty models at the slow (SS) and fast (FF) corners, the final netlist, the SPEF and the SDC of each mode.
+The SDCs count the core-clock port budgets from the mean clock arrival with the sign-off command's own helper (``at_mean_arrival``), which the chip's timing session must source too.
 The Liberty views are written in one session for each corner, from an SDC without the port driving cells, so that the fast view does not take the slow clock-to-output.
 The views hold the SRAM macros as black boxes.
 

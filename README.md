@@ -46,6 +46,7 @@ The test command, which CI runs, is `make ci`.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow, stage by stage; each stage is redone when the content of its inputs changes |
 | `make flow` | all stages, the hand-off views and the floorplan check |
 | `make views` | LEF and Liberty views of the routed block |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff |
 | `make cases` | regenerates the test cases from the reference model |
 | `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; equivalence of the routed netlist with the RTL) |
 | `make signoff` | the whole sign-off and every own check |
