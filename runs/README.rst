@@ -59,3 +59,13 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 router markers
      - as above, byte for byte
      - ci.rst
+   * - ``make signoff`` from a fresh clone
+     - 5014f38
+     - sign-off
+     - +19.0
+     - 0
+     - +7.8
+     - as above
+     - as above
+     - final DEF identical to the first layout's
+     - clock_report.rst, release.rst
