@@ -25,6 +25,17 @@ Three earlier attempts on the same floorplan decided settings that the flow now 
      - +10.1 ps
      - 89,715
 
+The worst setup endpoints after placement (slow corner, ideal clocks) and after routing (extracted) were all in the lanes' squarer and accumulator sums:
+
+::
+
+   placed
+   g_lane[0].u_lane.sum_square[30]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  641.95  634.63    7.32 (MET)
+   g_lane[1].u_lane.total[1][39]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  641.06  631.18    9.88 (MET)
+   routed
+   g_lane[0].u_lane.sum_imaginary[28]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  932.27  917.80   14.47 (MET)
+   g_lane[0].u_lane.h_i[15]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  933.94  919.35   14.59 (MET)
+
 The global router ended 36 tracks over the adjusted capacity on 34 gcell edges, all with free tracks, and the tightest place (108%) is at the west side of the keep-out.
 Detailed routing left no marker.
 The clock reached flops at 262 to 295 ps and SRAM clock pins at 283 to 311 ps at the slow corner, 48 ps of skew over all of them.
