@@ -8,18 +8,18 @@ It has about 79,000 standard cells with four estimation lanes.
 
 ## Targets and results
 
-Figures come from the first whole sign-off run (`full1`, on commit 7a2b62c, see runs/first_signoff.rst) unless the row says otherwise.
+Figures come from the first whole sign-off run (`full1`, on commit 7a2b62c, see runs/first_signoff.rst) unless the row says otherwise. Run `release` is `make signoff` from a clean checkout of commit 5014f38, which rebuilt the same layout byte for byte (runs/release.rst).
 Figures that rest on the fakeram abstracts or their typical-only timing are estimates.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
 | core clock | 709 ps (1.41 GHz) | setup +19.0 ps at SS, hold +7.8 ps at FF (estimate: SRAM paths) | met |
 | divided and forwarded clock | 1,418 ps | timed in both modes, no exception | met |
-| scan shift | 10 ns, 16 chains | setup +346 ps; 16 chains of 1,188 to 1,189 flops, every flop stitched (`make scan-sim`) | met |
-| clock skew over flops and SRAM clock pins | 60 ps | 48.2 ps at SS, 32.2 ps at FF (`make clock-report`) | met |
-| insertion delay | 380 ps, 450 ps on the divided clock | 310.6 ps and 286.1 ps at SS (`make clock-report`) | met |
-| hold buffers | under 7% of cell area | 0.84% (`make cell-shares`) | met |
-| SLVT cells | at most 35% | 12.5% (`make cell-shares`) | met |
+| scan shift | 10 ns, 16 chains | setup +346 ps; 16 chains of 1,188 to 1,189 flops, every flop stitched (`make scan-sim`, run `release`) | met |
+| clock skew over flops and SRAM clock pins | 60 ps | 48.2 ps at SS, 32.2 ps at FF (`make clock-report`, run `release`) | met |
+| insertion delay | 380 ps, 450 ps on the divided clock | 310.6 ps and 286.1 ps at SS (`make clock-report`, run `release`) | met |
+| hold buffers | under 7% of cell area | 0.84% (`make cell-shares`, run `release`) | met |
+| SLVT cells | at most 35% | 12.5% (`make cell-shares`, run `release`) | met |
 | static IR drop | 3% per rail at SS | 1.52% on the worse rail | met |
 | port budgets | RE 320, SCI 280, timer 355, reports 285, AXI4-Lite 640 ps | sign-off sdc, clocks and slack checks pass; port skew 9.5 ps | met |
 | outline | 3:2, long side east-west, 63% start | core 335.3 by 223.6 um at 63.0%; 66.6% after routing | met |
