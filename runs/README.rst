@@ -69,3 +69,13 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - as above
      - final DEF identical to the first layout's
      - clock_report.rst, release.rst
+   * - sign-off again on the same build, with the full record
+     - 960f444
+     - SIGNOFF PASS
+     - +19.0
+     - 0
+     - +7.8
+     - as above
+     - 0 judged
+     - as above
+     - release.rst

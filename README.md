@@ -30,9 +30,8 @@ Figures that rest on the fakeram abstracts or their typical-only timing are esti
 | size | about 82,000 cells, 35 macros | 79,075 cells after synthesis at 4 lanes, 35 macros | met |
 | DRC and LVS | no class beyond a stock block's | 0 judged markers; LVS clean (macros as black boxes) | met |
 
-The design has not yet had one whole sign-off run that ends in SIGNOFF PASS.
-The first run failed only on two configuration items (a constant-output entry that matched nothing, and the missing record of figures), which are fixed.
-The next whole run, `make signoff`, is what signs the block off.
+The block is signed off: the sign-off command gave SIGNOFF PASS (30 checks passed, 4 not applicable) on the build that `make signoff` made from a clean checkout, run `release2` on commit 960f444 (runs/release.rst), and every own check passed in that build.
+Nothing is open in signoff/pending.
 
 The RTL is frozen at commit cea9970. Open items stand in signoff/pending, which is empty.
 
