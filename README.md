@@ -33,7 +33,7 @@ Figures that rest on the fakeram abstracts or their typical-only timing are esti
 The block is signed off: the sign-off command gave SIGNOFF PASS (30 checks passed, 4 not applicable) on the build that `make signoff` made from a clean checkout, run `release2` on commit 960f444 (runs/release.rst), and every own check passed in that build.
 Nothing is open in signoff/pending.
 
-The RTL is frozen at commit cea9970. Open items stand in signoff/pending, which is empty.
+The RTL is frozen at commit cea9970.
 
 ## Building
 
