@@ -71,5 +71,10 @@ load_ff = 10.0
 
 # THROUGHPUT
 [[goal]]
-figure = "bench_max_report_latency_cycles"
+figure = "bench_report_latency_cycles"
 max = 24000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 76200
