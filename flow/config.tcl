@@ -48,8 +48,12 @@ set slvt_share_limit 0.35
 # FLOORPLAN
 set site asap7sc7p5t
 set row_height 0.270
-set core_utilization 0.63
-set core_aspect 1.5                      ;# width over height
+# The outline is fixed at RTL freeze. The frozen netlist's cells (11,750.6 um2)
+# and macros (35,463.1 um2) fill 63% of a 3:2 core of 74,957 um2, which the
+# site grid rounds to 828 rows of 6,209 sites: 335.286 x 223.560 um, and
+# 337.446 x 225.720 um (76,168.3 um2) with the margin.
+set core_rows 828
+set core_sites 6209
 set core_margin 1.08                     ;# die edge to core, 4 rows
 set pin_channel 12.0                     ;# between the pin edges of a macro pair
 set stack_gap 1.08                       ;# between stacked banks, for the router to reach their corner pins

@@ -10,7 +10,8 @@ link_design $design
 read_constraints 0
 
 # CORE SIZE
-# The core is sized so that the synthesized cells and the macros fill 63% of it.
+# The outline is fixed (flow/config.tcl); the utilization that it gives the
+# netlist read here is reported.
 set block [ord::get_db_block]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 set cell_area 0.0
@@ -20,15 +21,8 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set height [expr {sqrt($core_area / $core_aspect)}]
-foreach lib [[ord::get_db] getLibs] {
-  set site_master [$lib findSite $site]
-  if {$site_master ne "NULL"} break
-}
-set site_width [um [$site_master getWidth]]
-set rows [expr {int(round($height / $row_height))}]
-set sites [expr {int(round($core_aspect * $height / $site_width))}]
+set rows $core_rows
+set sites $core_sites
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 
@@ -39,7 +33,7 @@ set core_top [um [$core yMax]]
 set core_right [um [$core xMax]]
 set core_width [expr {$core_right - $core_x}]
 set core_height [expr {$core_top - $core_y}]
-puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um"
+puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um, utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 
 # MACROS
 # Each row runs west to east: in the north row the peer-ID table, then in both

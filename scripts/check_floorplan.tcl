@@ -32,25 +32,33 @@ set middle_y [expr {$core_y + $core_height / 2}]
 
 # SETTINGS
 check settings {
-  if {abs($core_utilization - 0.63) > 1e-6} { fail "starting utilization is set to $core_utilization, not 0.63" }
-  if {abs($core_aspect - 1.5) > 1e-6} { fail "core aspect is set to $core_aspect, not 1.5" }
+  if {$core_rows != 828 || $core_sites != 6209} { fail "core is set to $core_rows rows of $core_sites sites, not the fixed 828 of 6209" }
   if {$scan_chains != 16} { fail "$scan_chains scan chains are set, not 16" }
   if {$top_signal_layer ne "M7" || [lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
     fail "signal routing is set to end at $top_signal_layer ($signal_layers, clocks $clock_layers), not M7"
   }
   if {$keepout_layers ne {M1 M2 M3 M4} || $keepout_size != 20.0} { fail "keep-out is set to $keepout_size um on $keepout_layers" }
-  pass "settings: 63% start, 3:2 core, 16 chains, signals up to M7, keep-out 20 um on M1 to M4"
+  pass "settings: fixed core of 828 rows by 6209 sites, 16 chains, signals up to M7, keep-out 20 um on M1 to M4"
 }
 
 # OUTLINE AND UTILIZATION
+# The outline is fixed; the netlist's starting utilization is reported, and
+# fails only where the netlist no longer fits the frozen outline's margin.
 check outline {
   set aspect [expr {$core_width / $core_height}]
-  if {abs($aspect - 1.5) > 0.01} { fail "core is [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.3f $aspect]" }
+  if {abs($core_width - 335.286) > 0.001 || abs($core_height - 223.560) > 0.001} {
+    fail "core is [format %.3f $core_width] x [format %.3f $core_height] um, not 335.286 x 223.560"
+  }
+  set die_width [expr {[um [$die xMax]] - [um [$die xMin]]}]
+  set die_height [expr {[um [$die yMax]] - [um [$die yMin]]}]
+  if {abs($die_width - 337.446) > 0.001 || abs($die_height - 225.720) > 0.001} {
+    fail "die is [format %.3f $die_width] x [format %.3f $die_height] um, not 337.446 x 225.720"
+  }
   set record [open $record_file]
   set figures [dict create {*}[string map {\n " "} [read $record]]]
   close $record
   set start [expr {([dict get $figures cell_area_um2] + [dict get $figures macro_area_um2]) / ($core_width * $core_height)}]
-  if {abs($start - 0.63) > 0.005} { fail "starting utilization [format %.1f [expr {100 * $start}]]%" }
+  if {$start > 0.65} { fail "starting utilization [format %.1f [expr {100 * $start}]]% is over 65%" }
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -58,8 +66,8 @@ check outline {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set placed [expr {$area / ($core_width * $core_height)}]
-  pass [format "core %.2f x %.2f um (aspect %.3f), starting utilization %.1f%%, placed %.1f%%" \
-    $core_width $core_height $aspect [expr {100 * $start}] [expr {100 * $placed}]]
+  pass [format "die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um (aspect %.3f), starting utilization %.1f%%, placed %.1f%%" \
+    $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height $aspect [expr {100 * $start}] [expr {100 * $placed}]]
 }
 
 # KEEP-OUT
