@@ -21,7 +21,7 @@ export SDC_FILE = $(SDC)
 export RTL_FILES = $(RTL)
 export NETLIST
 
-.PHONY: flow synth floorplan place cts route final views check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: flow synth floorplan place cts route final ir-estimate feed-points views check-floorplan check-floorplan-bad picture clean FORCE
 .SECONDARY:
 
 flow: final views check-floorplan
@@ -41,7 +41,8 @@ sections_floorplan = COMMON,FLOORPLAN,POWER GRID,SCAN
 sections_place = COMMON,PLACEMENT,SCAN,REPAIR
 sections_cts = COMMON,CLOCK TREE,REPAIR
 sections_route = COMMON,ROUTING,REPAIR
-sections_final = COMMON,FINISH,POWER GRID
+sections_final = COMMON,FINISH
+sections_ir = COMMON,POWER GRID
 sections_views = COMMON
 
 $(SUMS)/settings.%.sum: FORCE
@@ -96,11 +97,22 @@ $(call sum,$(FLOW)/route.odb): $(FLOW)/route.odb
 $(FLOW)/final.odb: $(call sums,$(FLOW)/route.odb $(common) flow/finish.tcl flow/gds_merge.py) $(SUMS)/settings.final.sum
 	$(call layout_stage,finish)
 
+# IR ESTIMATE AND FEED POINTS
+# The flow's own drop estimate at each feed pitch; it also places the feed
+# points that sign-off takes, which feed-points writes into signoff/.
+ir-estimate: $(FLOW)/reports/ir_drop.txt
+$(call sum,$(FLOW)/final.odb): $(FLOW)/final.odb
+$(FLOW)/reports/ir_drop.txt: $(call sums,$(FLOW)/final.odb $(common) flow/ir_estimate.tcl) $(SUMS)/settings.ir.sum
+	$(call layout_stage,ir_estimate)
+	@cat $@
+
+feed-points: $(FLOW)/reports/ir_drop.txt
+	$(CHECK_PYTHON) scripts/feed_points.py $(FLOW)/reports signoff
+
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, so that no
 # other corner's delays leak into it.
 views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
-$(call sum,$(FLOW)/final.odb): $(FLOW)/final.odb
 $(VIEWS)/$(DESIGN)_%.lib: $(call sums,$(FLOW)/final.odb $(common) flow/views.tcl) $(SUMS)/settings.views.sum
 	@mkdir -p $(VIEWS) $(FLOW)/logs
 	@VIEW_CORNER=$* VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_$*.log; exit 1; }

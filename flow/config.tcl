@@ -75,9 +75,15 @@ set pin_layer_horizontal_edge M5
 set supply_volts 0.63
 set macro_power_mw [dict create $re_bank_master 4.0 $state_bank_master 2.0 $peer_table_master 2.0]
 set ir_limit_share 0.03
-# Bumps of one rail stand on a square grid of 20 um, those of the other rail
-# offset by half a pitch both ways; each is taken as one feed point on its M9 strap.
-set bump_pitch 20.0
+# The chip's grid connects down to the block's M9 straps at feed points: one a
+# rail every feed pitch in x and y, the two rails' grids offset by half a pitch
+# both ways, each point on the M9 strap of its rail nearest the grid point.
+# Sign-off takes the first pitch; the finish stage estimates the drop at each.
+set feed_pitches {40.0 20.0}
+# M8 and M9 carry the supply alone: straps of the two rails alternate, each
+# 1.8 um wide (the rules allow 2.0) at 6 um a pair, 1.2 um apart.
+set upper_strap_width 1.8
+set upper_strap_pitch 6.0
 
 # PLACEMENT
 set place_density 0.62

@@ -1,5 +1,11 @@
-include = ["signoff/zamora_slm.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/zamora_slm.limits.toml", "signoff/feed_$feed.toml"]
 design = "design.json"
+
+# FEED POINTS
+# The chip feeds each rail at one point every 40 um; -D feed=20um gives the
+# drop with points every 20 um.
+[vars]
+feed = "40um"
 
 [files]
 synth = "build/synth/zamora_slm.v"
