@@ -176,13 +176,21 @@ ci-function:
 ci-layout: final
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(BUILD)/signoff/ci_layout -j $(SIGNOFF_CORES)
 
-ci: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad ci-layout equivalence
-	@echo "ci: 9 passed, 0 failed"
+# The parts run side by side: the function checks beside the flow, the early
+# run and the floorplan checks beside the tree and the router. Each signoff run
+# and layout stage keeps its own thread count.
+CI_JOBS = 4
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-parts; status=$$?; \
+	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad ci-layout equivalence
 
 signoff: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad equivalence equivalence-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
-.PHONY: cases ci ci-early ci-function ci-layout signoff handoff
+.PHONY: cases ci ci-parts ci-early ci-function ci-layout signoff handoff
 
 include tools/checks.mk
 include scripts/reports.mk
