@@ -116,7 +116,7 @@ grep -E "Verdict|diagnosis" $(2)/run.log | sed 's/^.*\] //'; \
 echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
-equivalence:
+equivalence: $(FLOW)/final.odb
 	@test -f $(FINAL_NETLIST) || { echo "eqcheck: no $(FINAL_NETLIST); the flow has not finished"; exit 1; }
 	@$(call eqcheck_run,$(FINAL_NETLIST),$(EQCHECK_ROOT)/eqcheck); \
 	if [ $$status -ne 0 ]; then echo "eqcheck: FAILED, see $(EQCHECK_ROOT)/eqcheck/run.log"; exit 1; fi; echo "eqcheck: passed"
