@@ -21,7 +21,7 @@ export SDC_FILE = $(SDC)
 export RTL_FILES = $(RTL)
 export NETLIST
 
-.PHONY: flow synth floorplan place cts route final ir-estimate feed-points views check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: flow synth floorplan place cts route final ir-estimate feed-points views handoff check-lef-bad check-floorplan check-floorplan-bad picture clean FORCE
 .SECONDARY:
 
 flow: final views check-floorplan
@@ -120,17 +120,40 @@ $(VIEWS)/$(DESIGN)_%.lib: $(call sums,$(FLOW)/final.odb $(common) flow/views.tcl
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 
 # HAND-OFF
-# The views that chip integration takes, gathered in one folder.
+# The views that chip integration takes, gathered in one folder from one routed
+# database. Its sums are taken first and checked last, so that a flow run in
+# between fails the hand-off, and final.odb is never remade from here.
 HANDOFF = $(BUILD)/handoff
-handoff: views
-	@mkdir -p $(HANDOFF)
+HANDOFF_DATABASE = $(addprefix $(FLOW)/final.,odb def v spef gds)
+handoff:
+	@for file in $(HANDOFF_DATABASE); do test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@md5sum $(HANDOFF_DATABASE) > $(HANDOFF)/database.md5
+	@$(MAKE) --no-print-directory -o $(FLOW)/final.odb views
 	cp $(FLOW)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(FLOW)/final.v $(HANDOFF)/$(DESIGN).v
 	cp $(FLOW)/final.spef $(HANDOFF)/$(DESIGN).spef
 	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(HANDOFF)/
-	cp constraints/func.sdc $(HANDOFF)/$(DESIGN)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+	@$(MAKE) --no-print-directory -o $(FLOW)/final.odb handoff-sdc clock-report
+	cp $(REPORTS)/clock_slow.txt $(HANDOFF)/$(DESIGN)_clock_slow.txt
+	cp $(REPORTS)/clock_fast.txt $(HANDOFF)/$(DESIGN)_clock_fast.txt
+	tclsh scripts/check_lef.tcl $(HANDOFF)/$(DESIGN).lef
+	@md5sum --check --quiet $(HANDOFF)/database.md5 || { echo "handoff: the routed database changed during the hand-off"; exit 1; }
 	@ls $(HANDOFF)
+
+# The LEF check must refuse an abstract whose outline grew by a site and whose
+# clk pin left the west edge: this copy has both, and the target fails if the
+# check passes it or fails it on anything else.
+check-lef-bad:
+	@test -f $(HANDOFF)/$(DESIGN).lef || { echo "check-lef-bad: no $(HANDOFF)/$(DESIGN).lef; run make handoff first"; exit 1; }
+	@mkdir -p $(BUILD)/handoff_check/bad
+	@awk '/^ *SIZE / { $$2 += 0.054 } /PIN clk$$/ { pin = 1 } pin && /^ *RECT / { $$2 += 20; $$4 += 20; pin = 0 } { print }' \
+	  $(HANDOFF)/$(DESIGN).lef > $(BUILD)/handoff_check/bad/moved.lef
+	@if tclsh scripts/check_lef.tcl $(BUILD)/handoff_check/bad/moved.lef > $(BUILD)/handoff_check/bad/lef.log; then \
+	  echo "check-lef-bad: the check passed a LEF with a moved outline and pin"; exit 1; fi
+	@grep -q '^FAIL: outline' $(BUILD)/handoff_check/bad/lef.log && grep -q '^FAIL: pin clk' $(BUILD)/handoff_check/bad/lef.log || \
+	  { cat $(BUILD)/handoff_check/bad/lef.log; echo "check-lef-bad: the check failed, but not on the outline and the clk pin"; exit 1; }
+	@grep '^FAIL' $(BUILD)/handoff_check/bad/lef.log; echo "check-lef-bad: the moved outline and pin were refused"
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW)/place.odb
@@ -187,7 +210,7 @@ ci:
 
 ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad ci-layout equivalence
 
-signoff: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad equivalence equivalence-bad
+signoff: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad equivalence equivalence-bad handoff handoff-sdc-bad check-lef-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 .PHONY: cases ci ci-parts ci-early ci-function ci-layout signoff handoff

@@ -53,3 +53,47 @@ cell-shares-bad: $(FLOW)/final.odb
 	elif grep '^FAIL: hold buffers' $(REPORTS)/bad/cell_shares.log; then \
 	  echo "cell-shares-bad: the inflated hold share was refused"; \
 	else $(report_lines) $(REPORTS)/bad/cell_shares.log | tail -20; echo "cell-shares-bad: the check failed, but not on the hold share"; exit 1; fi
+
+# HAND-OFF SDC
+# The hand-off SDCs source nothing: every mean-arrival reference of the sign-off
+# SDCs is resolved in a timing session of each corner on the hand-off netlist and
+# parasitics. Each is then read back into fresh sessions, and its port slacks
+# must equal those under the sign-off SDCs.
+HANDOFF_CHECK = $(BUILD)/handoff_check
+SLACK_TOLERANCE = 1.0
+
+.PHONY: handoff-sdc handoff-sdc-bad
+
+handoff-sdc:
+	@OPENROAD=$(OPENROAD) SLACK_TOLERANCE=$(SLACK_TOLERANCE) bash scripts/handoff_sdc.sh \
+	  $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF) $(HANDOFF_CHECK)
+
+# The check must refuse a hand-off SDC whose clock reference is 50 ps late (or
+# names the clock port as its reference pin), and one that sources a file. Both
+# copies are made from the functional SDC of the slow corner, and the target
+# fails unless the check fails on slack and on the source line.
+handoff-sdc-bad:
+	@test -f $(HANDOFF_CHECK)/signoff_func_slow.txt || { echo "handoff-sdc-bad: no $(HANDOFF_CHECK)/signoff_func_slow.txt; run make handoff-sdc first"; exit 1; }
+	@rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad/late $(HANDOFF_CHECK)/bad/sourcing
+	@sdc=$$(ls $(HANDOFF)/$(DESIGN)_func_slow.sdc $(HANDOFF)/$(DESIGN)_func.sdc 2>/dev/null | head -1); \
+	test -n "$$sdc" || { echo "handoff-sdc-bad: no functional hand-off SDC in $(HANDOFF)"; exit 1; }; \
+	awk '/^set [a-z_]+_(late|early) [-0-9.]+$$/ { $$3 += 50; changed = 1 } \
+	  /-reference_pin \[get_pins/ { gsub(/-reference_pin \[get_pins \{[^}]*\}\]/, "-reference_pin [get_ports clk]"); changed = 1 } \
+	  { print } END { exit !changed }' $$sdc > $(HANDOFF_CHECK)/bad/late/$$(basename $$sdc) || \
+	  { echo "handoff-sdc-bad: no clock reference to move in $$sdc"; exit 1; }; \
+	awk 'NR == 2 { print "source /opt/signoff/sdc.tcl" } { print }' $$sdc > $(HANDOFF_CHECK)/bad/sourcing/$$(basename $$sdc); \
+	cp $(HANDOFF_CHECK)/signoff_func_slow.txt $(HANDOFF_CHECK)/bad/late/; \
+	cp $(HANDOFF_CHECK)/signoff_func_slow.txt $(HANDOFF_CHECK)/handoff_func_slow.txt $(HANDOFF_CHECK)/bad/sourcing/; \
+	PORT_CORNER=slow PORT_SDC=$(HANDOFF_CHECK)/bad/late/$$(basename $$sdc) PORT_NETLIST=$(HANDOFF)/$(DESIGN).v \
+	  PORT_SPEF=$(HANDOFF)/$(DESIGN).spef PORT_SLACKS=$(HANDOFF_CHECK)/bad/late/handoff_func_slow.txt PORT_THREADS=4 \
+	  $(REPORT_SESSION) -threads 4 scripts/port_slacks.tcl > $(HANDOFF_CHECK)/bad/late/session.log 2>&1 || \
+	  { tail -5 $(HANDOFF_CHECK)/bad/late/session.log; echo "handoff-sdc-bad: the session on the late reference failed"; exit 1; }; \
+	status=0; \
+	for case in late sourcing; do \
+	  if tclsh scripts/handoff_compare.tcl $(HANDOFF_CHECK)/bad/$$case $(HANDOFF_CHECK)/bad/$$case $(SLACK_TOLERANCE) func slow > $(HANDOFF_CHECK)/bad/$$case/compare.txt; then \
+	    echo "handoff-sdc-bad: the check passed the $$case SDC"; status=1; \
+	  else grep -m 3 '^FAIL' $(HANDOFF_CHECK)/bad/$$case/compare.txt; fi; \
+	done; \
+	grep -q '^FAIL: .*slack' $(HANDOFF_CHECK)/bad/late/compare.txt || { echo "handoff-sdc-bad: the late SDC failed, but not on slack"; status=1; }; \
+	grep -q '^FAIL: .*sources a file' $(HANDOFF_CHECK)/bad/sourcing/compare.txt || { echo "handoff-sdc-bad: the sourcing SDC failed, but not on its source line"; status=1; }; \
+	test $$status -eq 0 && echo "handoff-sdc-bad: the late and the sourcing SDC were refused"
