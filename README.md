@@ -20,17 +20,20 @@ Figures that rest on the fakeram abstracts or their typical-only timing are esti
 | insertion delay | 380 ps, 450 ps on the divided clock | 310.6 ps and 286.1 ps at SS (`make clock-report`, run `release`) | met |
 | hold buffers | under 7% of cell area | 0.84% (`make cell-shares`, run `release`) | met |
 | SLVT cells | at most 35% | 12.5% (`make cell-shares`, run `release`) | met |
-| static IR drop | 3% per rail at SS | 1.52% on the worse rail | met |
+| static IR drop | 3% per rail at SS, feed points every 40 um per rail | VDD 1.13%, VSS 1.69% (run `grid_full`, commit a72365a); 0.71% and 0.65% with a 20 um feed (run `grid_feed20`, commit a6aa35d); runs/closure_pass.rst | met |
 | port budgets | RE 320, SCI 280, timer 355, reports 285, AXI4-Lite 640 ps | sign-off sdc, clocks and slack checks pass; port skew 9.5 ps | met |
-| outline | 3:2, long side east-west, 63% start | core 335.3 by 223.6 um at 63.0%; 66.6% after routing | met |
+| outline | 3:2, long side east-west, 63% start; die area at most 76,200 um2 | fixed core 335.286 by 223.560 um at 63.0%; die 76,168.3 um2, goal judged on run `grid_full` | met |
 | keep-out | 20 by 20 um, a third in from the west, no cells, M1 to M4 blocked | `make check-floorplan` | met |
 | pins | clock, RE and SCI west; timer north; reports and AXI4-Lite east | `make check-floorplan` | met |
 | layers | signals M1 to M7, M8 and M9 power only | sign-off routing check | met |
-| report latency | 24,000 cycles | 21,241 cycles in the workload run | met |
+| report latency | 24,000 cycles | 21,241 cycles in the workload run, goal `bench_report_latency_cycles` judged on run `grid_full` | met |
 | size | about 82,000 cells, 35 macros | 79,075 cells after synthesis at 4 lanes, 35 macros | met |
 | DRC and LVS | no class beyond a stock block's | 0 judged markers; LVS clean (macros as black boxes) | met |
 
-The block is signed off: the sign-off command gave SIGNOFF PASS (30 checks passed, 4 not applicable) on the build that `make signoff` made from a clean checkout, run `release2` on commit 960f444 (runs/release.rst), and every own check passed in that build.
+Status. The last whole sign-off, run `grid_full` on the state of commit a72365a (fixed outline, M8 and M9 straps 1.8 um at 6 um, feed every 40 um per rail), gave SIGNOFF PASS (30 checks passed) with both goals judged; its build is no longer on hand, and its figures are recorded in runs/closure_pass.rst.
+Rows that name no run come from earlier runs (`full1`, `release2`) on the earlier grid and floorplan, so the table mixes runs.
+Open: a whole `make signoff` from a fresh clone of a release commit, `--record` from it for runs/signoff.csv (which still holds run `release2`'s figures), and release 1.0, which is not declared.
+CI (`make ci`) took 649 s in a fresh clone on commit a6aa35d (runs/closure_pass.rst).
 Nothing is open in signoff/pending.
 
 The RTL is frozen at commit cea9970.
@@ -45,7 +48,7 @@ The test command, which CI runs, is `make ci`.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow, stage by stage; each stage is redone when the content of its inputs changes |
 | `make flow` | all stages, the hand-off views and the floorplan check |
 | `make views` | LEF and Liberty views of the routed block |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff |
+| `make handoff` | the hand-off views from one routed database in build/handoff: GDS, LEF, Liberty at SS and FF, netlist, SPEF, one self-standing SDC per mode and corner, and the clock report of both corners (runs/handoff_sdc.rst) |
 | `make cases` | regenerates the test cases from the reference model |
 | `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; equivalence of the routed netlist with the RTL) |
 | `make signoff` | the whole sign-off and every own check |
