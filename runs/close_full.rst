@@ -43,3 +43,5 @@ Whole sign-off on the fresh build: run close_full
    SIGNOFF PASS zamora_slm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 runs/signoff.csv was not renewed with --record from this run; it still holds run release2's figures.
+
+From its report.json: goals ``bench_report_latency_cycles`` 21241 (at most 24000) and ``die_area_um2`` 76168 (at most 76200); IR drop VDD 1.1251% (7.09 mV), VSS 1.6932% (10.7 mV) with 54 VDD and 40 VSS feed points; setup +14.5 ps (func, SS), hold +21.5 ps (func, SS). These equal run ``grid_full``'s.
