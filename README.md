@@ -30,7 +30,7 @@ Figures that rest on the fakeram abstracts or their typical-only timing are esti
 | size | about 82,000 cells, 35 macros | 79,075 cells after synthesis at 4 lanes, 35 macros | met |
 | DRC and LVS | no class beyond a stock block's | 0 judged markers; LVS clean (macros as black boxes) | met |
 
-Status. Run `close_full` (runs/close_full.rst), a whole sign-off on a build made from empty on commit 068b277, gave SIGNOFF PASS (30 passed, 4 not applicable) with both goals judged and the same figures as the earlier run `grid_full` on the state of commit a72365a (fixed outline, M8 and M9 straps 1.8 um at 6 um, feed every 40 um per rail), ; grid_full's build is no longer on hand.
+Status. Run `close_full` (runs/close_full.rst), a whole sign-off on a build made from empty on commit 068b277, gave SIGNOFF PASS (30 passed, 4 not applicable) with both goals judged and the same figures as the earlier run `grid_full` on the state of commit a72365a (fixed outline, M8 and M9 straps 1.8 um at 6 um, feed every 40 um per rail); grid_full's build is no longer on hand.
 Rows that name no run come from earlier runs (`full1`, `release2`) on the earlier grid and floorplan, so the table mixes runs.
 Open: a whole `make signoff` from a fresh clone of a release commit, `--record` from it for runs/signoff.csv (which still holds run `release2`'s figures), and release 1.0, which is not declared.
 CI (`make ci`) took 649 s in a fresh clone on commit a6aa35d (runs/closure_pass.rst).
