@@ -187,6 +187,9 @@ cases:
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/zamora_slm.toml
 SIGNOFF_CORES = 8
+# A release run adds the release bars and renews runs/signoff.csv:
+# make signoff SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS =
 
 # The early run judges the constraints and taps on the placed design, the
 # late one the routed design's placement, macros, grid, wires and slack.
@@ -211,7 +214,7 @@ ci:
 ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad ci-layout equivalence
 
 signoff: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad equivalence equivalence-bad handoff handoff-sdc-bad check-lef-bad
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: cases ci ci-parts ci-early ci-function ci-layout signoff handoff
 

@@ -40,20 +40,71 @@ In shift mode OpenSTA passes no edge through the divider's clock gate held open,
 Pins
 ----
 
+All signal pins sit on the edges that the specification gives, on M4 on the west and east edges and on M5 on the north edge; the south edge has none.
+Positions are in um from the die's lower-left corner, along the edge (y on west and east, x on north), as written in the hand-off LEF:
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Ports
+     - Pins
+     - Span along the edge (um)
    * - west
-     - ``clk`` (on the east-west midline), ``rst_n``, ``s_re_*``, ``sci_*``
+     - M4
+     - ``clk``
+     - 1
+     - 112.86, the east-west midline
+   * - west
+     - M4
+     - ``rst_n``
+     - 1
+     - 135.76
+   * - west
+     - M4
+     - ``s_re_*`` (RE stream)
+     - 132
+     - 95.24 to 135.95
+   * - west
+     - M4
+     - ``sci_*`` (SCI link)
+     - 66
+     - 87.08 to 138.06
    * - north
-     - ``tmr_slot``, ``tmr_tx_mask``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - ``tmr_slot``, ``tmr_tx_mask[7:0]``
+     - 9
+     - 272.17 to 272.94
+   * - north
+     - M5
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 32
+     - 14.94 to 330.54
+   * - north
+     - M5
+     - ``scan_en``, ``test_mode``
+     - 2
+     - 229.55 and 334.96
    * - east
-     - ``m_rpt_*``, ``s_axil_*``, ``axil_clk``, ``axil_rst_n``
+     - M4
+     - ``m_rpt_*`` (reports)
+     - 67
+     - 87.56 to 102.06
+   * - east
+     - M4
+     - ``s_axil_*`` (AXI4-Lite)
+     - 98
+     - 87.08 to 138.64
+   * - east
+     - M4
+     - ``axil_clk``, ``axil_rst_n``
+     - 2
+     - 134.41 and 132.68
 
-Signal pins are on M4 (west and east edges) and M5 (north edge).
-The block uses M1 to M7 for signals. M8 and M9 inside the outline carry only the block's grid.
+The west and east pins lie in a band of about 51 um across the middle of the edge, between the two rows of SRAMs, so that the chip's wires reach the logic band without crossing the macros.
+``scripts/check_lef.tcl`` checks, in ``make handoff``, that each pin stands on its edge and layer and ``clk`` on the midline.
+The block uses M1 to M7 for signals; M8 and M9 inside the outline carry only the block's grid, so the chip routes no signal across the block and its wires end at the pins.
 
 Power
 -----
@@ -72,7 +123,7 @@ The chip's grid must land on them at points every 40 um along each rail, the VSS
    * - every 40 um (the requirement)
      - 1.13% (7.09 mV)
      - 1.69% (10.7 mV)
-     - ``grid_full``, whole sign-off, commit a72365a
+     - ``close_full``, whole sign-off on a build made from empty, commit 068b277
    * - every 20 um
      - 0.71% (4.48 mV)
      - 0.65% (4.10 mV)
@@ -84,23 +135,119 @@ The block's own drop takes at most 1.7% of the 3% budget; the chip's drop down t
 Clocks
 ------
 
-- ``clk`` enters on the west edge. The block's tree reaches its registers 293.5 to 319.7 ps (mean 305.4) after the pin at SS and 185.9 to 206.5 ps (mean 195.0) at FF; the SRAM clock pins up to 325.0 and 209.6 ps (the clock reports in the hand-off, commit a6aa35d).
-- The port budgets of the core-clock interfaces (RE stream, SCI, timer, reports) count from the mean clock arrival at the block's registers, not from the pin. The neighbouring registers on these interfaces must therefore be clocked at that arrival within 30 ps, at each corner. This is a requirement on the chip's clock tree.
-- ``axil_clk`` is forwarded from the block's divided clock on the east edge. The AXI4-Lite master must be clocked from it, and its budgets count from that pin. It is high for 354 ps in every 1,418 ps, so the master uses its rising edge only.
-- In test mode ``axil_clk`` equals ``clk``, so every chain shifts on ``clk``.
+``clk`` enters on the west edge at the midline. The block's tree reaches its sinks, after the ``clk`` pin (clock reports in the hand-off; the layout of commit a72365a, rebuilt byte for byte since):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - registers on ``clk``, earliest to latest (mean)
+     - 293.5 to 319.7 ps (305.4)
+     - 185.9 to 206.5 ps (195.0)
+   * - SRAM clock pins, latest
+     - 325.0 ps
+     - 209.6 ps
+   * - mean-arrival reference of the port budgets, late and early
+     - 304.2 and 265.9 ps
+     - 195.1 and 170.5 ps
+
+Clock requirement on the neighbours.
+The port budgets of the core-clock interfaces (RE stream, SCI, timer, reports) count from the block's mean register arrival, not from the ``clk`` pin, at each corner.
+The chip's tree must therefore clock the neighbouring registers of these interfaces at that arrival: about 304 ps after the block's ``clk`` pin at SS and 195 ps at FF.
+The budget itself is the neighbour's share: an input must be stable from 0 ps to the budget after that arrival, and an output is sampled no later than the budget before the next one.
+Where the neighbour uses its whole budget, the tolerance on its clock is the block's margin beyond the budget: the worst port slack of each interface, in ps, from the hand-off read-back (runs, hand-off SDC read-back). For inputs a late neighbour spends the setup slack and an early one the hold slack; for outputs the other way round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Neighbour may be late by (setup, SS / FF)
+     - Neighbour may be early by (hold, SS / FF)
+   * - RE stream in
+     - 320 ps
+     - 85 / 195
+     - 38 / 12
+   * - SCI in
+     - 280 ps
+     - 105 / 228
+     - 51 / 25
+   * - timer in
+     - 355 ps
+     - 68 / 183
+     - 34 / 8
+   * - reports in (``m_rpt_tready``)
+     - 285 ps
+     - 94 / 225
+     - 85 / 34
+   * - RE, SCI, reports out
+     - 320, 280, 285 ps
+     - 102 / 47 (hold; reports out the smallest)
+     - 144 / 247 (setup; SCI and RE out the smallest)
+
+At FF the timer inputs leave 8 ps and the RE stream 12 ps: the chip's skew between those neighbours and the block's mean arrival must stay inside that, or the neighbour must add delay on its outputs.
+The block keeps its own registers on these ports within 30 ps of its mean arrival (the sign-off clocks check).
+
+``axil_clk``.
+It is forwarded from the block's divided clock on the east edge, a pulse of one ``clk`` high phase every second ``clk`` cycle: high for 354.5 ps in every 1,418 ps (25% duty), rising with every second ``clk`` rise.
+The AXI4-Lite master must be clocked from it and use its rising edge only; the 640 ps budgets of ``s_axil_*`` count from the ``axil_clk`` pin, both ways, with hold at 0 ps after it.
+It runs whenever either reset is released, and stops (low) only while both ``rst_n`` and ``axil_rst_n`` are low.
+In test mode (``test_mode`` high) the divider's gate is held open, so ``axil_clk`` follows ``clk`` and every chain shifts on ``clk``.
 
 Resets
 ------
 
-``rst_n`` and ``axil_rst_n`` are asynchronous, active low, and synchronized inside the block.
-Hold each low for at least 8 ``clk`` cycles with ``clk`` running.
-``axil_clk`` stops only while both are low.
-The register slave and the core ports hold off while either domain is in reset, and the core ports also during the 256-cycle memory sweep after the core reset (Zamora-SLM interface, section Reset behaviour).
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Kind
+     - Requirement
+   * - ``rst_n``
+     - core (``clk``)
+     - asynchronous, active low; two synchronizer flops on ``clk``, then synchronous reset
+     - low for at least 8 ``clk`` cycles with ``clk`` running
+   * - ``axil_rst_n``
+     - register slave (``axil_clk``)
+     - asynchronous, active low; two synchronizer flops on ``clk``, stretched so that the register domain sees at least 4 ``axil_clk`` edges of reset
+     - low for at least 8 ``clk`` cycles with ``clk`` running
+
+No scan flop of ASAP7 has an asynchronous reset, so the logic behind the synchronizers resets synchronously. The constraints bound each reset input to its synchronizer at one ``clk`` period, and check no hold on it, since it may change at any time.
+While a domain is in reset its ports accept nothing: the core ports also hold off during the 256-cycle memory sweep after the core reset, and the register slave while the core is in reset or sweeping (Zamora-SLM interface, section Reset behaviour).
+Either reset alone leaves ``axil_clk`` running.
 
 Test
 ----
 
-The block has 16 scan chains of about 1,190 flops each between ``scan_in[i]`` and ``scan_out[i]``.
-The scan flop (SDFHx1) has only an inverting output, so each stage inverts.
-Shift runs at 10 ns with ``test_mode`` and ``scan_en`` high.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - chains
+     - 16, ``scan_in[i]`` to ``scan_out[i]``, stitched by location after the first global placement
+   * - length
+     - 1,188 or 1,189 flops; all 19,016 flops are on a chain (floorplan and scan check, ``make check-floorplan``)
+   * - inversion
+     - the scan flop (SDFHx1) has only an inverting output, so each stage inverts; a chain inverts when its length is odd
+   * - shift
+     - ``test_mode`` = 1 and ``scan_en`` = 1, ``clk`` at 10 ns (100 MHz); one clock, no lockup latch
+   * - clock gates
+     - every gate's test enable is ``scan_en``, so all gated registers shift
+   * - SRAMs
+     - outside the chains; every SRAM input comes from a chain flop and every output goes to one
+
+``make scan-sim`` shifts patterns through every chain of the routed netlist and checks length and inversion.
 The shift-mode port budgets are derived in the note Zamora-SLM constraints.
+
+What was not checked
+--------------------
+
+- The SRAMs are fakeram abstracts: black boxes in DRC and LVS, with typical-only timing derated by 10% either way. Every figure on an SRAM path (clock-to-output, hold at the macro, their power) is an estimate until the real macros' views replace them.
+- Capture (``test_mode`` high, ``scan_en`` low) is no sign-off mode of its own; sign-off times the functional mode and the shift mode only.
+- No ATPG was run, so the hand-off gives no fault coverage figure.
+- The drop figures are static; no dynamic (vectored) drop analysis was run.
+- In shift mode OpenSTA passes no edge through the divider's clock gate held open, so an OpenSTA session shows false hold misses of up to 63 ps at ``scan_out``; sign-off times through the gate and passes (runs, hand-off SDC read-back).
