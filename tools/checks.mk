@@ -8,7 +8,7 @@ SLOW_LIBS = $(shell echo 'source flow/config.tcl; puts $$slow_libs' | FLOW_HOME=
 
 SIMULATE = $(SIM_TOOL) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1
 
-.PHONY: xcheck xcheck-bad scan-sim scan-sim-bad equivalence equivalence-bad
+.PHONY: xcheck xcheck-bad latency latency-bad scan-sim scan-sim-bad equivalence equivalence-bad
 
 # FOUR-STATE RESET CHECK
 XCHECK_FAULT = tests/faults/report_tvalid_reset.patch
@@ -35,6 +35,40 @@ xcheck-bad:
 	@if $(call xcheck_run,$(CHECKS)/xcheck_bad,$(CHECKS)/xcheck_bad/sim.log); then \
 	  echo "xcheck-bad: the check passed the faulty RTL"; exit 1; \
 	else grep "XCHECK" $(CHECKS)/xcheck_bad/sim.log | head -8; echo "xcheck-bad: the faulty RTL was refused"; fi
+
+# PIPELINE LATENCY
+# Two-state, since the bench's own four-state checks are for the reset check
+# above; the bench and the bound monitor run on the RTL under each case.
+LATENCY_CASES = workload same_peer
+LATENCY_FAULTS = tests/faults/re_path_extra_stage.patch tests/faults/update_late_write_back.patch
+latency_models = tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/fakeram*.v))
+
+# $(1) folder that holds rtl/, $(2) case, $(3) log
+define latency_run
+$(SIMULATE) --two-state=random:1 --two-state-module $(DESIGN) +incdir+$(1)/rtl $(addprefix $(1)/,$(DESIGN_FILES)) \
+  $(latency_models) tb/zslm_tb.sv tb/zslm_latency_tb.sv --top zslm_latency_tb +case=$(2) > $(3) 2>&1 && grep -q "^LATENCY PASS" $(3)
+endef
+
+latency:
+	@mkdir -p $(CHECKS)/latency
+	@for name in $(LATENCY_CASES); do \
+	  if $(call latency_run,.,$$name,$(CHECKS)/latency/$$name.log); then \
+	    echo "latency ($$name): $$(grep '^LATENCY PASS' $(CHECKS)/latency/$$name.log | sed 's/^LATENCY PASS //')"; \
+	  else grep -m 3 "LATENCY FAIL\|BENCH FAIL" $(CHECKS)/latency/$$name.log; echo "latency: FAILED, see $(CHECKS)/latency/$$name.log"; exit 1; fi; \
+	done
+
+# Each fault patch adds one register stage to a bounded path; the check must
+# refuse each with its own failure, not with a bench failure alone.
+latency-bad:
+	@for fault in $(LATENCY_FAULTS); do \
+	  head -1 $$fault | grep -q "deliberate test bug" || { echo "latency-bad: $$fault is not marked as a test bug"; exit 1; }; \
+	  folder=$(CHECKS)/latency_bad/$$(basename $$fault .patch); \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && patch -s -p1 -d $$folder < $$fault || exit 1; \
+	  if $(call latency_run,$$folder,same_peer,$$folder/sim.log); then \
+	    echo "latency-bad: the check passed $$fault"; exit 1; fi; \
+	  grep -q "^LATENCY FAIL .* over their bounds" $$folder/sim.log || { tail -3 $$folder/sim.log; echo "latency-bad: $$fault failed, but not on a bound"; exit 1; }; \
+	  echo "latency-bad: $$(basename $$fault) refused: $$(grep '^LATENCY FAIL' $$folder/sim.log | tail -1)"; \
+	done
 
 # SCAN SHIFT
 scan_models = $(CHECKS)/models/cells.v tb/models/SDFH_ASAP7_75t.v tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/fakeram*.v))
