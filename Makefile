@@ -211,9 +211,9 @@ ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-parts; status=$$?; \
 	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; exit $$status
 
-ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad ci-layout equivalence
+ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad latency latency-bad ci-layout equivalence
 
-signoff: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad equivalence equivalence-bad handoff handoff-sdc-bad check-lef-bad
+signoff: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad latency latency-bad equivalence equivalence-bad handoff handoff-sdc-bad check-lef-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: cases ci ci-parts ci-early ci-function ci-layout signoff handoff

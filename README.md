@@ -50,7 +50,7 @@ The test command, which CI runs, is `make ci`.
 | `make views` | LEF and Liberty views of the routed block |
 | `make handoff` | the hand-off views from one routed database in build/handoff: GDS, LEF, Liberty at SS and FF, netlist, SPEF, one self-standing SDC per mode and corner, and the clock report of both corners (runs/handoff_sdc.rst) |
 | `make cases` | regenerates the test cases from the reference model |
-| `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; equivalence of the routed netlist with the RTL) |
+| `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; the latency bounds; equivalence of the routed netlist with the RTL) |
 | `make signoff` | the whole sign-off and every own check |
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools that tools/README.rst lists with their versions (synthesis, layout, simulation and equivalence).
