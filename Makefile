@@ -187,8 +187,9 @@ cases:
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/zamora_slm.toml
 SIGNOFF_CORES = 8
-# A release run adds the release bars and renews runs/signoff.csv:
-# make signoff SIGNOFF_FLAGS="--release --record"
+# A release run adds the release bars (make signoff SIGNOFF_FLAGS=--release).
+# The command refuses --record beside them, so the figures of runs/signoff.csv
+# are renewed by a whole run of their own on the same build.
 SIGNOFF_FLAGS =
 
 # The early run judges the constraints and taps on the placed design, the
