@@ -188,7 +188,7 @@ Where the neighbour uses its whole budget, the tolerance on its clock is the blo
      - 144 / 247 (setup; SCI and RE out the smallest)
 
 At FF the timer inputs leave 8 ps and the RE stream 12 ps: the chip's skew between those neighbours and the block's mean arrival must stay inside that, or the neighbour must add delay on its outputs.
-The block keeps its own registers on these ports within 30 ps of its mean arrival (the sign-off clocks check).
+The block keeps its own registers on these ports within 5% of the period (35.5 ps) of its mean arrival, a bound of the sign-off clocks check; they lay within 9.5 ps on run ``release-1.0`` (runs, Release 1.0).
 
 ``axil_clk``.
 It is forwarded from the block's divided clock on the east edge, a pulse of one ``clk`` high phase every second ``clk`` cycle: high for 354.5 ps in every 1,418 ps (25% duty), rising with every second ``clk`` rise.
