@@ -68,7 +68,7 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - as above
      - as above
      - final DEF identical to the first layout's
-     - clock_report.rst, release.rst
+     - clock_report.rst, clean_checkout.rst
    * - sign-off again on the same build, with the full record
      - 960f444
      - SIGNOFF PASS
@@ -78,4 +78,24 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - as above
      - 0 judged
      - as above
+     - clean_checkout.rst
+   * - whole sign-off on a build made from empty, fixed outline and 40 um feed (``close_full``)
+     - 068b277, flow a72365a
+     - SIGNOFF PASS
+     - +14.5
+     - 0
+     - +7.0
+     - 36 tracks on 33 edges, all with free tracks
+     - 0 judged
+     - 90,620 placed cells, 14,136 um2 of cells, die 76,168 um2
+     - close_full.rst, closure_pass.rst
+   * - release 1.0: ``make signoff`` from a fresh clone, then the command with the release bars (``release-1.0``)
+     - 07ce9cd
+     - SIGNOFF PASS
+     - +14.5
+     - 0
+     - +7.0
+     - as above
+     - 0 judged (305,143 stock markers in 15 rules)
+     - as above; final DEF and netlist identical to CI's
      - release.rst

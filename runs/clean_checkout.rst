@@ -1,5 +1,5 @@
-Sign-off from a clean checkout
-==============================
+Sign-off from a clean checkout, before release 1.0
+==================================================
 
 ``make signoff`` ran in a fresh clone of commit 5014f38 with an empty build folder (run ``release``).
 It rebuilt synthesis and every layout stage, the views and the picture, ran the project's own checks, and then the sign-off command.

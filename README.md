@@ -6,35 +6,43 @@ It has about 79,000 standard cells with four estimation lanes.
 
 ![Layout of zamora_slm](runs/zamora_slm.png)
 
+## Release 1.0
+
+Release 1.0 is commit 07ce9cd.
+`make signoff` from a fresh clone of it, with an empty build folder, rebuilt the layout byte for byte as CI does and passed every own check. The sign-off command refuses `--record` beside `--release`, so its step ran again alone on the same build with the release bars and gave **SIGNOFF PASS** (run `release-1.0`, runs/release.rst).
+The block is signed off against every target below, and nothing is open in signoff/pending.
+
 ## Targets and results
 
-Figures come from the first whole sign-off run (`full1`, on commit 7a2b62c, see runs/first_signoff.rst) unless the row says otherwise. Run `release` is `make signoff` from a clean checkout of commit 5014f38, which rebuilt the same layout byte for byte (runs/release.rst).
-Figures that rest on the fakeram abstracts or their typical-only timing are estimates.
+Every figure comes from run `release-1.0` on commit 07ce9cd: the sign-off command's report or an own check that `make signoff` ran in the same build.
+Figures on SRAM paths, and the power and drop figures, rest on the fakeram views (typical-only timing, stated power) and are estimates.
 
-| Target | Specification | Measured | Status |
+| Target | Specification | Measured (run `release-1.0`) | Status |
 | --- | --- | --- | --- |
-| core clock | 709 ps (1.41 GHz) | setup +19.0 ps at SS, hold +7.8 ps at FF (estimate: SRAM paths) | met |
-| divided and forwarded clock | 1,418 ps | timed in both modes, no exception | met |
-| scan shift | 10 ns, 16 chains | setup +346 ps; 16 chains of 1,188 to 1,189 flops, every flop stitched (`make scan-sim`, run `release`) | met |
-| clock skew over flops and SRAM clock pins | 60 ps | 48.2 ps at SS, 32.2 ps at FF (`make clock-report`, run `release`) | met |
-| insertion delay | 380 ps, 450 ps on the divided clock | 310.6 ps and 286.1 ps at SS (`make clock-report`, run `release`) | met |
-| hold buffers | under 7% of cell area | 0.84% (`make cell-shares`, run `release`) | met |
-| SLVT cells | at most 35% | 12.5% (`make cell-shares`, run `release`) | met |
-| static IR drop | 3% per rail at SS, feed points every 40 um per rail | VDD 1.13%, VSS 1.69% (run `grid_full`, commit a72365a); 0.71% and 0.65% with a 20 um feed (run `grid_feed20`, commit a6aa35d); runs/closure_pass.rst | met |
-| port budgets | RE 320, SCI 280, timer 355, reports 285, AXI4-Lite 640 ps | sign-off sdc, clocks and slack checks pass; port skew 9.5 ps | met |
-| outline | 3:2, long side east-west, 63% start; die area at most 76,200 um2 | fixed core 335.286 by 223.560 um at 63.0%; die 76,168.3 um2, goal judged on run `grid_full` | met |
-| keep-out | 20 by 20 um, a third in from the west, no cells, M1 to M4 blocked | `make check-floorplan` | met |
-| pins | clock, RE and SCI west; timer north; reports and AXI4-Lite east | `make check-floorplan` | met |
-| layers | signals M1 to M7, M8 and M9 power only | sign-off routing check | met |
-| report latency | 24,000 cycles | 21,241 cycles in the workload run, goal `bench_report_latency_cycles` judged on run `grid_full` | met |
-| size | about 82,000 cells, 35 macros | 79,075 cells after synthesis at 4 lanes, 35 macros | met |
-| DRC and LVS | no class beyond a stock block's | 0 judged markers; LVS clean (macros as black boxes) | met |
+| core clock | 709 ps (1.41 GHz), SS, 25 ps setup and 8 ps hold uncertainty | setup +14.5 ps at SS; hold +7.0 ps at FF (sign-off slack) | met |
+| divided and forwarded clock | 1,418 ps (705 MHz) | timed in both modes with no exception between the clocks (sign-off slack) | met |
+| scan shift | 100 MHz, 16 chains, every clock gate scan-controlled | setup +352 ps at SS; 16 chains of 1,188 to 1,189 flops, all 19,016 flops shifted (`make scan-sim`) | met |
+| clock skew over flops and SRAM clock pins | 60 ps | 31.4 ps at SS, 23.7 ps at FF (`make clock-report`) | met |
+| insertion delay | 380 ps, 450 ps on the divided clock | 325.0 ps and 309.6 ps at SS (`make clock-report`) | met |
+| hold buffers | under 7% of cell area | 0.85% (`make cell-shares`) | met |
+| SLVT cells | at most 35% | 15.5% of cells (`make cell-shares`) | met |
+| static IR drop | 3% per rail at SS, feed every 40 um per rail | VDD 1.13% (7.09 mV), VSS 1.69% (10.7 mV) (sign-off ir) | met |
+| port budgets | RE 320, SCI 280, timer 355, reports 285, AXI4-Lite 640 ps | sign-off sdc, clocks and slack pass; port skew 9.5 ps (at most 35.5) | met |
+| outline | 3:2, long side east-west, 63% start; die area at most 76,200 um2 | die 337.446 by 225.720 um, 76,168 um2; core aspect 1.500 at 63.0% (`make check-floorplan`, sign-off goals) | met |
+| keep-out | 20 by 20 um on the midline a third in from the west; no cells, M1 to M4 blocked | empty and blocked (`make check-floorplan`) | met |
+| pins | clock, RE and SCI west; timer north; reports and AXI4-Lite east | every port on its edge, clk on the midline (`make check-floorplan`, LEF check in `make handoff`) | met |
+| layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7 (sign-off routing) | met |
+| RE bank to lane input | 4 cycles | 4 cycles at most (`make latency`) | met |
+| channel-state read, update and write-back | 7 cycles | 7 cycles at most (`make latency`) | met |
+| report latency | 24,000 cycles | 21,241 cycles in the workload run (sign-off goals) | met |
+| size | about 82,000 cells, 35 macros | 79,075 cells after synthesis at 4 lanes (90,620 placed), 35 macros | met |
+| DRC and LVS | no class beyond a stock block's | DRC 0 judged (the deck samples 157 of 782 windows); LVS 0 shorts and 0 opens, SRAMs as black boxes | met |
 
-Status. Run `close_full` (runs/close_full.rst), a whole sign-off on a build made from empty on commit 068b277, gave SIGNOFF PASS (30 passed, 4 not applicable) with both goals judged and the same figures as the earlier run `grid_full` on the state of commit a72365a (fixed outline, M8 and M9 straps 1.8 um at 6 um, feed every 40 um per rail); grid_full's build is no longer on hand.
-Rows that name no run come from earlier runs (`full1`, `release2`) on the earlier grid and floorplan, so the table mixes runs.
-Open: a whole `make signoff` from a fresh clone of a release commit, `--record` from it for runs/signoff.csv (which still holds run `release2`'s figures), and release 1.0, which is not declared.
-CI (`make ci`) took 649 s in a fresh clone on commit a6aa35d (runs/closure_pass.rst).
-Nothing is open in signoff/pending.
+Closed: every target above, the hand-off views (runs/release.rst), and equivalence of the routed netlist with the RTL.
+runs/signoff.csv holds the figures of a whole run with `--record` on the same build (run `record-1.0`), which equal `release-1.0`'s.
+Open: nothing in signoff/pending. What was not checked is listed in runs/release.rst and in the integration notes (doc/integration.rst): SRAM layouts in DRC and LVS, capture-mode timing, fault coverage (no ATPG) and dynamic drop.
+With the chip's feed points every 20 um per rail the drop falls to 0.71% and 0.65% (run `grid_feed20`, commit a6aa35d, runs/closure_pass.rst).
+CI (`make ci`) took 649 s in a fresh clone on commit a6aa35d (runs/closure_pass.rst); the latency bench added since takes seconds.
 
 The RTL is frozen at commit cea9970.
 
