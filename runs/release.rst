@@ -141,7 +141,9 @@ Its figures equal those of run ``release-1.0``. Against the old record the setup
 Not run or not judged
 ---------------------
 
-- The DRC deck ran on 157 of the die's 782 windows, as the command samples them; the other windows were not checked in this run.
+- The DRC deck ran on 157 of the die's 782 windows, as the command samples them.
+  Two more draws on the same build, ``signoff run signoff/zamora_slm.toml -j 4 --only drc --seed 2`` and ``--seed 3`` (runs ``drc-seed2`` and ``drc-seed3``, 3,315 and 3,328 s side by side), each passed on 157 windows with 0 judged violations (307,385 and 305,889 stock markers in the same 15 rules).
+  The windows that no draw reached were not checked, and how far the three draws overlap was not counted.
 - The SRAMs are black boxes in DRC and LVS, and their timing and power are the fakeram views' typical figures.
 - In shift mode an OpenSTA session shows false hold misses at ``scan_out`` (runs, hand-off SDC read-back); sign-off times through the divider's clock gate and passes.
 - CI was not run from this clone; the landing of the release commit runs it.

@@ -41,6 +41,7 @@ Figures on SRAM paths, and the power and drop figures, rest on the fakeram views
 Closed: every target above, the hand-off views (runs/release.rst), and equivalence of the routed netlist with the RTL.
 runs/signoff.csv holds the figures of a whole run with `--record` on the same build (run `record-1.0`), which equal `release-1.0`'s.
 Open: nothing in signoff/pending. What was not checked is listed in runs/release.rst and in the integration notes (doc/integration.rst): SRAM layouts in DRC and LVS, capture-mode timing, fault coverage (no ATPG) and dynamic drop.
+Two further DRC draws of 157 windows each on the same build (seeds 2 and 3) were also clean (runs/release.rst).
 With the chip's feed points every 20 um per rail the drop falls to 0.71% and 0.65% (run `grid_feed20`, commit a6aa35d, runs/closure_pass.rst).
 CI (`make ci`) took 649 s in a fresh clone on commit a6aa35d (runs/closure_pass.rst); the latency bench added since takes seconds.
 
