@@ -15,11 +15,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds the scan enable high, so every scan flop takes its chain input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan_en high, so every scan flop takes its chain input. The constant is set on the flops' SE pins, not on the port, because a constant on a clock gate's ENA or SE makes OpenSTA drop the gate's unconditional CLK-to-GCLK arc for a conditional one that passes only the falling edge. The gates then pass no clock, and the registers behind them go untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
-# Shift mode holds the test mode high, so the divider clock gate passes every clk edge and all chains shift on one clock.
-set_case_analysis 1 [get_ports test_mode]
+# test_mode holds the divider gate open in this mode, and gets no constant for the same reason. clk_div2 above is clk through the open gate.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -73,6 +72,11 @@ set_input_delay -clock axil_clk -max 640 $axil_inputs
 set_input_delay -clock axil_clk -min 0 $axil_inputs
 set_output_delay -clock axil_clk -max 640 $axil_outputs
 set_output_delay -clock axil_clk -min 0 $axil_outputs
+
+# test controls, driven by the tester like a scan input. scan_en reaches the lane and engine clock gates, test_mode the divider gate.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -max 7000 $test_inputs
+set_input_delay {*}$core_clock -min 0 $test_inputs
 
 # scan chains, with 7 ns of the cycle for the tester each way
 set_input_delay {*}$core_clock -max 7000 [get_ports {scan_in[*]}]

@@ -56,20 +56,25 @@ Modes
      - ``shift``
      - Reason
    * - ``scan_en``
-     - 0
-     - 1
-     - selects the functional or the chain input of every scan flop, and opens every clock gate in shift
+     - 0 at the port
+     - 1 at the ``SE`` pin of every scan flop
+     - selects the functional or the chain input of every scan flop; in shift it also opens every clock gate
    * - ``test_mode``
-     - 0
-     - 1
+     - 0 at the port
+     - no constant
      - holds the divider gate open in shift, so that ``clk_div2`` equals ``clk`` and every chain shifts on one clock without lockup latches
 
-Both ports are held by case analysis only, and take no port delay.
-Each is held at a different value in the two modes, so neither is constant over all of sign-off.
+In ``func`` both ports are held at their pins and take no port delay.
+In ``shift`` the constant on ``scan_en`` is set on the scan flops' ``SE`` pins instead, and ``test_mode`` has none, because of the clock gates.
+The gate's Liberty (``ICGx1_ASAP7_75t_R``) has an unconditional ``CLK`` to ``GCLK`` arc that passes both edges and a conditional one, ``ENA+(!ENA*SE)``, that passes only the falling edge.
+When case analysis makes that condition true (``SE`` held at 1), OpenSTA takes the conditional arc and disables the unconditional one, so no rising edge leaves the gate. With the constants on the ports, as in release 1.0, 14,521 endpoints were untimed at each corner and ``clk_div2`` had no source latency.
+With ``ENA`` and ``SE`` of every gate left free, all six gates pass both edges, ``clk_div2`` is ``clk`` through the open divider gate with its latency propagated, and the generated clock states the waveform that ``test_mode`` gives.
 
-In ``shift`` OpenSTA passes no rising edge through an ICG whose ``SE`` is held at 1.
-In a plain OpenSTA session the registers behind the lane and engine clock gates are therefore untimed in that mode, and ``clk_div2`` gets no source latency.
-Sign-off times them, so shift-mode slack must be read from sign-off and not from the flow's own reports.
+In ``shift`` the tester drives ``scan_en`` and ``test_mode`` like a scan input, so both take the scan budget below, and their paths to the gates' ``SE`` pins are timed as clock-gating checks.
+Each port is held at a different value in the two modes, or free in one, so neither is constant over all of sign-off.
+
+OpenSTA's ``check_setup -unconstrained_endpoints`` lists three endpoints in both modes: the ``axil_clk`` port, which carries the forwarded clock and ends no data path, and the first stages of the two reset synchronizers, whose only paths start at an asynchronous reset and are bound by ``set_max_delay`` alone (section Exceptions).
+The hand-off read-back sorts these out and requires every other endpoint to be timed.
 
 Port budgets
 ------------
@@ -118,6 +123,11 @@ Every input has a ``BUFx4_ASAP7_75t_R`` driver and every output a 10 fF load.
      - ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
      - ``clk``
      - 355 ps
+     - 7,000 ps
+   * - test controls
+     - ``scan_en``, ``test_mode`` in
+     - ``clk``
+     - held by case analysis
      - 7,000 ps
 
 The functional budgets are the specification's.

@@ -50,6 +50,11 @@ input_ns = [0.0, 7.0]
 output_ns = [0.0, 7.0]
 
 [[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.355]
