@@ -21,7 +21,7 @@ export SDC_FILE = $(SDC)
 export RTL_FILES = $(RTL)
 export NETLIST
 
-.PHONY: flow synth floorplan place cts route final ir-estimate feed-points views handoff check-lef-bad check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: flow synth floorplan place cts route final extract ir-estimate feed-points views handoff check-lef-bad check-floorplan check-floorplan-bad picture clean FORCE
 .SECONDARY:
 
 flow: final views check-floorplan
@@ -97,12 +97,25 @@ $(call sum,$(FLOW)/route.odb): $(FLOW)/route.odb
 $(FLOW)/final.odb: $(call sums,$(FLOW)/route.odb $(common) flow/finish.tcl flow/gds_merge.py) $(SUMS)/settings.final.sum
 	$(call layout_stage,finish)
 
+# PARASITICS
+# Every timing session after the flow reads this SPEF: the hand-off, its views,
+# the clock report and the read-back. It is extracted from the final DEF as
+# sign-off extracts, by OpenROAD, which cannot read the router's database.
+extract: $(FLOW)/final.spef
+$(call sum,$(FLOW)/final.odb): $(FLOW)/final.odb
+$(FLOW)/final.spef: $(call sums,$(FLOW)/final.odb flow/extract.tcl) $(SUMS)/settings.final.sum
+	@mkdir -p $(FLOW)/logs
+	@echo "extract: started"
+	@start=$$(date +%s); \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(FLOW)/logs/extract.log 2>&1 || { tail -20 $(FLOW)/logs/extract.log; echo "extract: failed, see $(FLOW)/logs/extract.log"; exit 1; }; \
+	echo "extract: $$(( $$(date +%s) - start )) s" | tee $(FLOW)/logs/extract.time
+
 # IR ESTIMATE AND FEED POINTS
 # The flow's own drop estimate at each feed pitch; it also places the feed
 # points that sign-off takes, which feed-points writes into signoff/.
 ir-estimate: $(FLOW)/reports/ir_drop.txt
-$(call sum,$(FLOW)/final.odb): $(FLOW)/final.odb
-$(FLOW)/reports/ir_drop.txt: $(call sums,$(FLOW)/final.odb $(common) flow/ir_estimate.tcl) $(SUMS)/settings.ir.sum
+$(call sum,$(FLOW)/final.spef): $(FLOW)/final.spef
+$(FLOW)/reports/ir_drop.txt: $(call sums,$(FLOW)/final.odb $(FLOW)/final.spef $(common) flow/ir_estimate.tcl) $(SUMS)/settings.ir.sum
 	$(call layout_stage,ir_estimate)
 	@cat $@
 
@@ -113,7 +126,7 @@ feed-points: $(FLOW)/reports/ir_drop.txt
 # Each corner's timing view is written in a session of its own, so that no
 # other corner's delays leak into it.
 views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
-$(VIEWS)/$(DESIGN)_%.lib: $(call sums,$(FLOW)/final.odb $(common) flow/views.tcl) $(SUMS)/settings.views.sum
+$(VIEWS)/$(DESIGN)_%.lib: $(call sums,$(FLOW)/final.odb $(FLOW)/final.spef $(common) flow/views.tcl) $(SUMS)/settings.views.sum
 	@mkdir -p $(VIEWS) $(FLOW)/logs
 	@VIEW_CORNER=$* VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl > $(FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW)/logs/views_$*.log; exit 1; }
 	@echo "views: $@"

@@ -12,9 +12,10 @@ save_stage final
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
 
 # PARASITICS AND TIMING
+# The router's own extraction, for this report only. The hand-off SPEF is made from the final DEF afterwards.
 extract_parasitics -ext_model_file $rc_rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/router.spef
+read_spef $build/router.spef
 report_stage final
 report_clock_groups $build/reports/final_clock.txt
 
