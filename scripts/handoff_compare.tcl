@@ -1,4 +1,4 @@
-lassign $argv check_dir sdc_dir tolerance modes corners
+lassign $argv check_dir sdc_dir tolerance modes corners reference_file
 if {$modes eq ""} { set modes {func shift} }
 if {$corners eq ""} { set corners {slow fast} }
 
@@ -82,8 +82,112 @@ foreach mode $modes {
   }
 }
 
+# ENDPOINTS AND REGISTER PATHS
+# OpenSTA's unconstrained endpoints under the hand-off SDC, of which none may be
+# left untimed, and the worst setup and hold slack at every endpoint but the
+# output ports, against the sign-off SDC in the same kind of session and against
+# sign-off's own figures. The register columns start at a register or macro.
+proc read_endpoints {file} {
+  set figures [dict create]
+  if {![file exists $file]} {
+    fail "no $file"
+    return $figures
+  }
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[catch {llength $line}] || [llength $line] < 2} {
+      fail "$file: unparsed line '$line'"
+      continue
+    }
+    dict set figures [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  foreach key {listed clock_port path_delay untimed setup hold register_setup register_hold} {
+    if {![dict exists $figures $key]} { fail "$file has no $key" }
+  }
+  return $figures
+}
+
+proc read_reference {file} {
+  set figures [dict create]
+  if {$file eq "" || ![file exists $file]} {
+    fail "no sign-off figures '$file'"
+    return $figures
+  }
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[string match "#*" $line] || [string match "mode,*" $line]} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 6} {
+      fail "$file: unparsed line '$line'"
+      continue
+    }
+    lassign $fields mode corner check value start end
+    dict set figures [list $mode $corner $check] [list $value $start $end]
+  }
+  close $channel
+  return $figures
+}
+
+proc slack_of {figures key} {
+  if {![dict exists $figures $key]} { return - }
+  return [lindex [dict get $figures $key] 0]
+}
+
+set reference_figures [read_reference $reference_file]
+puts ""
+puts [format "%-5s %-4s %6s %7s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" mode corner listed untimed \
+  "setup ho" "setup so" "signoff" "hold ho" "hold so" "signoff" "reg su ho" "reg su so" "reg ho ho" "reg ho so"]
+foreach mode $modes {
+  foreach corner $corners {
+    set sign_off [read_endpoints $check_dir/signoff_${mode}_$corner.endpoints]
+    set handoff [read_endpoints $check_dir/handoff_${mode}_$corner.endpoints]
+    if {![dict exists $handoff untimed] || ![dict exists $sign_off untimed]} continue
+
+    set untimed [lindex [dict get $handoff untimed] 0]
+    if {$untimed != 0} {
+      set names [lindex [dict get $handoff untimed_names] 0]
+      fail "$mode $corner: $untimed endpoints are untimed under the hand-off SDC (first: [lrange $names 0 2])"
+    }
+    foreach key {listed clock_port path_delay untimed} {
+      if {[dict get $handoff $key] != [dict get $sign_off $key]} {
+        fail "$mode $corner: $key [dict get $handoff $key] under the hand-off SDC against [dict get $sign_off $key] under the sign-off SDC"
+      }
+    }
+    set expected [slack_of $reference_figures [list $mode $corner unconstrained]]
+    if {$expected eq "-"} {
+      fail "$mode $corner: no sign-off count of unconstrained endpoints"
+    } elseif {$untimed != $expected} {
+      fail "$mode $corner: $untimed untimed endpoints against sign-off's $expected"
+    }
+
+    set row [list $mode $corner [dict get $handoff listed] $untimed]
+    foreach check {setup hold register_setup register_hold} {
+      set value [slack_of $handoff $check]
+      set same_session [slack_of $sign_off $check]
+      lappend row $value $same_session
+      if {$value eq "-" || $same_session eq "-"} {
+        fail "$mode $corner: no $check path in one session ($value, $same_session)"
+      } elseif {abs($value - $same_session) > $tolerance} {
+        fail [format "%s %s: %s slack %.2f ps under the hand-off SDC against %.2f ps under the sign-off SDC" $mode $corner $check $value $same_session]
+      }
+      if {$check in {setup hold}} {
+        set signed_off [slack_of $reference_figures [list $mode $corner $check]]
+        lappend row $signed_off
+        if {$signed_off eq "-"} {
+          fail "$mode $corner: no sign-off figure for $check"
+        } elseif {$value ne "-" && abs($value - $signed_off) > $tolerance} {
+          fail [format "%s %s: %s slack %.2f ps against sign-off's %.2f ps (%s)" $mode $corner $check $value $signed_off \
+            [join [lrange [dict get $reference_figures [list $mode $corner $check]] 1 2] " to "]]
+        }
+      }
+    }
+    puts [format "%-5s %-4s %6s %7s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" {*}$row]
+  }
+}
+
 if {$failures} {
   puts "handoff sdc check: $failures failed"
   exit 1
 }
-puts "handoff sdc check: every port group within $tolerance ps of the sign-off SDC"
+puts "handoff sdc check: every port group and endpoint figure within $tolerance ps of the sign-off SDC and of sign-off's figures, no endpoint untimed"

@@ -6,13 +6,14 @@ sdc_dir=$3
 check_dir=$4
 modes=${HANDOFF_MODES:-func shift}
 tolerance=${SLACK_TOLERANCE:-1.0}
+reference=${SIGNOFF_TIMING:-runs/signoff_timing.csv}
 session="${OPENROAD:-openroad} -exit -no_init -no_splash -threads 2"
 
 for file in "$netlist" "$spef"; do
   [ -f "$file" ] || { echo "handoff-sdc: no $file"; exit 1; }
 done
 mkdir -p "$sdc_dir" "$check_dir"
-rm -f "$sdc_dir"/*.sdc "$check_dir"/*.txt "$check_dir"/*.resolved "$check_dir"/*.log
+rm -f "$sdc_dir"/*.sdc "$check_dir"/*.txt "$check_dir"/*.resolved "$check_dir"/*.log "$check_dir"/*.endpoints
 
 # TIMING SESSIONS
 # One fresh session a corner, the two corners side by side on two threads each.
@@ -25,6 +26,7 @@ time_corners() {
     [ "$kind" = signoff ] && resolved=$check_dir/${mode}_$corner.resolved
     PORT_CORNER=$corner PORT_SDC=${sdc[$corner]} PORT_NETLIST=$netlist PORT_SPEF=$spef PORT_THREADS=2 \
       PORT_SLACKS=$check_dir/${kind}_${mode}_$corner.txt PORT_RESOLVED=$resolved \
+      PORT_SUMMARY=$check_dir/${kind}_${mode}_$corner.endpoints \
       $session scripts/port_slacks.tcl > "$check_dir/${kind}_${mode}_$corner.log" 2>&1 &
     pids+=($!)
   done
@@ -54,5 +56,5 @@ for mode in $modes; do
 done
 
 # READ-BACK
-tclsh scripts/handoff_compare.tcl "$check_dir" "$sdc_dir" "$tolerance" "$modes" | tee "$check_dir/compare.txt"
+tclsh scripts/handoff_compare.tcl "$check_dir" "$sdc_dir" "$tolerance" "$modes" "" "$reference" | tee "$check_dir/compare.txt"
 exit "${PIPESTATUS[0]}"

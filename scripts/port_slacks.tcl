@@ -103,3 +103,86 @@ if {$slack_file ne ""} {
   foreach line $lines { puts $out $line }
   close $out
 }
+
+# ENDPOINTS
+# OpenSTA's own list of unconstrained endpoints, sorted into the forwarded
+# clock's port, endpoints whose only paths are bound by a path delay, and the
+# rest. Then the worst setup and hold slack at every endpoint other than an
+# output port (the set that sign-off's setup and hold figures cover), and the
+# worst from a register or macro clock pin to a register or macro input.
+set summary_file [setting PORT_SUMMARY ""]
+if {$summary_file eq ""} return
+
+proc exact_pin {name} {
+  return [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+}
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set listing [sta::redirect_string_end]
+
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
+}
+set port_names {}
+foreach port [get_ports *] { dict set port_names [get_full_name $port] 1 }
+
+set counts [dict create listed 0 clock_port 0 path_delay 0 untimed 0]
+set untimed {}
+set declared ""
+foreach line [split [string trim $listing] \n] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> declared]} continue
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    puts "FAIL: unparsed line of check_setup: $line"
+    exit 1
+  }
+  dict incr counts listed
+  if {[dict exists $port_names $name]} {
+    if {$name in $clock_sources} { dict incr counts clock_port } else { dict incr counts untimed; lappend untimed $name }
+    continue
+  }
+  set pin [exact_pin $name]
+  if {![llength $pin]} {
+    puts "FAIL: check_setup listed $name, which is neither a port nor a pin"
+    exit 1
+  }
+  set paths [find_timing_paths -path_delay max -to $pin]
+  if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e20} {
+    dict incr counts path_delay
+  } else {
+    dict incr counts untimed
+    lappend untimed $name
+  }
+}
+if {$declared eq "" && [dict get $counts listed] != 0 || $declared ne "" && $declared != [dict get $counts listed]} {
+  puts "FAIL: check_setup declared '$declared' unconstrained endpoints and listed [dict get $counts listed]"
+  exit 1
+}
+
+proc is_port {pin} { return [$pin is_top_level_port] }
+
+proc worst_path {delay want_register_start} {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {[is_port $end]} continue
+    if {$want_register_start && [is_port $start]} continue
+    return [list [format %.2f [get_property $path slack]] [get_full_name $start] [get_full_name $end]]
+  }
+  return [list - - -]
+}
+
+set out [open $summary_file w]
+dict for {key value} $counts { puts $out [list $key $value] }
+puts $out [list untimed_names $untimed]
+puts $out [list setup {*}[worst_path max 0]]
+puts $out [list hold {*}[worst_path min 0]]
+puts $out [list register_setup {*}[worst_path max 1]]
+puts $out [list register_hold {*}[worst_path min 1]]
+close $out
+
+puts "\nendpoints at the $corner corner under $sdc"
+dict for {key value} $counts { puts "  $key $value" }
+puts "  untimed: $untimed"

@@ -6,7 +6,7 @@ report_lines = grep -v -E '^\[(INFO|WARNING)'
 
 # CLOCK REPORT
 # Each corner is timed in a session of its own, on the routed DEF and its parasitics.
-clock-report: $(FLOW)/final.odb
+clock-report: $(FLOW)/final.spef
 	@mkdir -p $(REPORTS)
 	@status=0; for corner in slow fast; do \
 	  CLOCK_CORNER=$$corner $(REPORT_SESSION) scripts/clock_report.tcl > $(REPORTS)/clock_$$corner.log 2>&1 || status=1; \
@@ -16,7 +16,7 @@ clock-report: $(FLOW)/final.odb
 # The report must refuse an SRAM whose clock arrives late. This copy of the
 # parasitics gives the first SRAM clock net a hundred times its resistance, and
 # the target fails unless the report fails on skew.
-clock-report-bad: $(FLOW)/final.odb
+clock-report-bad: $(FLOW)/final.spef
 	@mkdir -p $(REPORTS)/bad
 	@awk -v net=macro_clock_0 -v scale=100 ' \
 	  BEGIN { id = net } \
@@ -57,24 +57,29 @@ cell-shares-bad: $(FLOW)/final.odb
 # HAND-OFF SDC
 # The hand-off SDCs source nothing: every mean-arrival reference of the sign-off
 # SDCs is resolved in a timing session of each corner on the hand-off netlist and
-# parasitics. Each is then read back into fresh sessions, and its port slacks
-# must equal those under the sign-off SDCs.
+# parasitics. Each is then read back into fresh sessions. Its port slacks, its
+# count of untimed endpoints and its worst setup and hold slack must equal those
+# under the sign-off SDCs, and those of sign-off's own run (SIGNOFF_TIMING).
 HANDOFF_CHECK = $(BUILD)/handoff_check
 SLACK_TOLERANCE = 1.0
+SIGNOFF_TIMING = runs/signoff_timing.csv
 
 .PHONY: handoff-sdc handoff-sdc-bad
 
 handoff-sdc:
-	@OPENROAD=$(OPENROAD) SLACK_TOLERANCE=$(SLACK_TOLERANCE) bash scripts/handoff_sdc.sh \
+	@OPENROAD=$(OPENROAD) SLACK_TOLERANCE=$(SLACK_TOLERANCE) SIGNOFF_TIMING=$(SIGNOFF_TIMING) bash scripts/handoff_sdc.sh \
 	  $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF) $(HANDOFF_CHECK)
 
 # The check must refuse a hand-off SDC whose clock reference is 50 ps late (or
-# names the clock port as its reference pin), and one that sources a file. Both
-# copies are made from the functional SDC of the slow corner, and the target
-# fails unless the check fails on slack and on the source line.
+# names the clock port as its reference pin), one that sources a file, and the
+# release 1.0 shift SDCs, which hold scan_en and test_mode at their ports. The
+# first two are made from the functional SDC of the slow corner, the last from
+# constraints/shift.sdc with tests/faults/shift_port_constants.patch, and the
+# target fails unless the check fails on slack, on the source line and on
+# untimed endpoints.
 handoff-sdc-bad:
-	@test -f $(HANDOFF_CHECK)/signoff_func_slow.txt || { echo "handoff-sdc-bad: no $(HANDOFF_CHECK)/signoff_func_slow.txt; run make handoff-sdc first"; exit 1; }
-	@rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad/late $(HANDOFF_CHECK)/bad/sourcing
+	@test -f $(HANDOFF_CHECK)/signoff_func_slow.endpoints || { echo "handoff-sdc-bad: no $(HANDOFF_CHECK)/signoff_func_slow.endpoints; run make handoff-sdc first"; exit 1; }
+	@rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad/late $(HANDOFF_CHECK)/bad/sourcing $(HANDOFF_CHECK)/bad/shift_1.0/constraints
 	@sdc=$$(ls $(HANDOFF)/$(DESIGN)_func_slow.sdc $(HANDOFF)/$(DESIGN)_func.sdc 2>/dev/null | head -1); \
 	test -n "$$sdc" || { echo "handoff-sdc-bad: no functional hand-off SDC in $(HANDOFF)"; exit 1; }; \
 	awk '/^set [a-z_]+_(late|early) [-0-9.]+$$/ { $$3 += 50; changed = 1 } \
@@ -82,18 +87,36 @@ handoff-sdc-bad:
 	  { print } END { exit !changed }' $$sdc > $(HANDOFF_CHECK)/bad/late/$$(basename $$sdc) || \
 	  { echo "handoff-sdc-bad: no clock reference to move in $$sdc"; exit 1; }; \
 	awk 'NR == 2 { print "source /opt/signoff/sdc.tcl" } { print }' $$sdc > $(HANDOFF_CHECK)/bad/sourcing/$$(basename $$sdc); \
-	cp $(HANDOFF_CHECK)/signoff_func_slow.txt $(HANDOFF_CHECK)/bad/late/; \
-	cp $(HANDOFF_CHECK)/signoff_func_slow.txt $(HANDOFF_CHECK)/handoff_func_slow.txt $(HANDOFF_CHECK)/bad/sourcing/; \
+	cp $(HANDOFF_CHECK)/signoff_func_slow.txt $(HANDOFF_CHECK)/signoff_func_slow.endpoints $(HANDOFF_CHECK)/bad/late/; \
+	cp $(HANDOFF_CHECK)/signoff_func_slow.* $(HANDOFF_CHECK)/handoff_func_slow.* $(HANDOFF_CHECK)/bad/sourcing/; \
+	cp constraints/shift.sdc $(HANDOFF_CHECK)/bad/shift_1.0/constraints/; \
+	patch -s -p1 -d $(HANDOFF_CHECK)/bad/shift_1.0 < tests/faults/shift_port_constants.patch || \
+	  { echo "handoff-sdc-bad: tests/faults/shift_port_constants.patch does not apply to constraints/shift.sdc"; exit 1; }; \
+	tclsh scripts/handoff_sdc.tcl shift $(HANDOFF_CHECK)/bad/shift_1.0/constraints/shift.sdc $(HANDOFF_CHECK) $(HANDOFF_CHECK)/bad/shift_1.0 > $(HANDOFF_CHECK)/bad/shift_1.0/write.log || \
+	  { cat $(HANDOFF_CHECK)/bad/shift_1.0/write.log; echo "handoff-sdc-bad: no hand-off SDC from the release 1.0 shift constraints"; exit 1; }; \
+	cp $(HANDOFF_CHECK)/signoff_shift_*.txt $(HANDOFF_CHECK)/signoff_shift_*.endpoints $(HANDOFF_CHECK)/bad/shift_1.0/; \
+	pids=""; \
 	PORT_CORNER=slow PORT_SDC=$(HANDOFF_CHECK)/bad/late/$$(basename $$sdc) PORT_NETLIST=$(HANDOFF)/$(DESIGN).v \
-	  PORT_SPEF=$(HANDOFF)/$(DESIGN).spef PORT_SLACKS=$(HANDOFF_CHECK)/bad/late/handoff_func_slow.txt PORT_THREADS=4 \
-	  $(REPORT_SESSION) -threads 4 scripts/port_slacks.tcl > $(HANDOFF_CHECK)/bad/late/session.log 2>&1 || \
-	  { tail -5 $(HANDOFF_CHECK)/bad/late/session.log; echo "handoff-sdc-bad: the session on the late reference failed"; exit 1; }; \
+	  PORT_SPEF=$(HANDOFF)/$(DESIGN).spef PORT_SLACKS=$(HANDOFF_CHECK)/bad/late/handoff_func_slow.txt \
+	  PORT_SUMMARY=$(HANDOFF_CHECK)/bad/late/handoff_func_slow.endpoints PORT_THREADS=4 \
+	  $(REPORT_SESSION) -threads 4 scripts/port_slacks.tcl > $(HANDOFF_CHECK)/bad/late/session.log 2>&1 & pids="$$pids $$!"; \
+	for corner in slow fast; do \
+	  PORT_CORNER=$$corner PORT_SDC=$$(ls $(HANDOFF_CHECK)/bad/shift_1.0/$(DESIGN)_shift_$$corner.sdc $(HANDOFF_CHECK)/bad/shift_1.0/$(DESIGN)_shift.sdc 2>/dev/null | head -1) \
+	    PORT_NETLIST=$(HANDOFF)/$(DESIGN).v PORT_SPEF=$(HANDOFF)/$(DESIGN).spef \
+	    PORT_SLACKS=$(HANDOFF_CHECK)/bad/shift_1.0/handoff_shift_$$corner.txt \
+	    PORT_SUMMARY=$(HANDOFF_CHECK)/bad/shift_1.0/handoff_shift_$$corner.endpoints PORT_THREADS=4 \
+	    $(REPORT_SESSION) -threads 4 scripts/port_slacks.tcl > $(HANDOFF_CHECK)/bad/shift_1.0/session_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || { tail -5 $(HANDOFF_CHECK)/bad/*/session*.log; echo "handoff-sdc-bad: a timing session on a bad SDC failed"; exit 1; }; done; \
 	status=0; \
-	for case in late sourcing; do \
-	  if tclsh scripts/handoff_compare.tcl $(HANDOFF_CHECK)/bad/$$case $(HANDOFF_CHECK)/bad/$$case $(SLACK_TOLERANCE) func slow > $(HANDOFF_CHECK)/bad/$$case/compare.txt; then \
-	    echo "handoff-sdc-bad: the check passed the $$case SDC"; status=1; \
-	  else grep -m 3 '^FAIL' $(HANDOFF_CHECK)/bad/$$case/compare.txt; fi; \
+	for case in late:func:slow sourcing:func:slow "shift_1.0:shift:slow fast"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; \
+	  if tclsh scripts/handoff_compare.tcl $(HANDOFF_CHECK)/bad/$$name $(HANDOFF_CHECK)/bad/$$name $(SLACK_TOLERANCE) $${rest%%:*} "$${rest#*:}" $(SIGNOFF_TIMING) > $(HANDOFF_CHECK)/bad/$$name/compare.txt; then \
+	    echo "handoff-sdc-bad: the check passed the $$name SDC"; status=1; \
+	  else grep -m 3 '^FAIL' $(HANDOFF_CHECK)/bad/$$name/compare.txt; fi; \
 	done; \
 	grep -q '^FAIL: .*slack' $(HANDOFF_CHECK)/bad/late/compare.txt || { echo "handoff-sdc-bad: the late SDC failed, but not on slack"; status=1; }; \
 	grep -q '^FAIL: .*sources a file' $(HANDOFF_CHECK)/bad/sourcing/compare.txt || { echo "handoff-sdc-bad: the sourcing SDC failed, but not on its source line"; status=1; }; \
-	test $$status -eq 0 && echo "handoff-sdc-bad: the late and the sourcing SDC were refused"
+	grep -q '^FAIL: shift .* endpoints are untimed' $(HANDOFF_CHECK)/bad/shift_1.0/compare.txt || { echo "handoff-sdc-bad: the release 1.0 shift SDC failed, but not on untimed endpoints"; status=1; }; \
+	grep -E '^(shift|FAIL: shift .* untimed)' $(HANDOFF_CHECK)/bad/shift_1.0/compare.txt; \
+	test $$status -eq 0 && echo "handoff-sdc-bad: the late, the sourcing and the release 1.0 shift SDCs were refused"
