@@ -22,7 +22,7 @@ Views
    * - ``zamora_slm_slow.lib``, ``zamora_slm_fast.lib``
      - timing models at SS and FF, each written in a session with only its own corner loaded, from the functional SDC without the port driving cells
    * - ``zamora_slm.v``, ``zamora_slm.spef``
-     - the routed netlist and its parasitics
+     - the routed netlist and its parasitics, extracted from the final DEF as sign-off extracts
    * - ``zamora_slm_func_slow.sdc``, ``_func_fast``, ``_shift_slow``, ``_shift_fast``
      - self-standing SDCs, one per mode and corner, written by ``scripts/handoff_sdc.sh``; they source no file
    * - ``zamora_slm_clock_slow.txt``, ``_clock_fast.txt``
@@ -30,12 +30,13 @@ Views
 
 The Liberty views carry setup and hold arcs from ``clk`` (and from ``axil_clk`` for the AXI4-Lite inputs) to each input, clock-to-output arcs to each output, and the forwarded ``axil_clk`` as a clock output of ``clk``.
 Their arcs count from the ``clk`` pin, with the block's clock tree inside them; the SDCs instead count the core budgets from the mean arrival at the registers.
-The two meet at the figures below: at SS the reference register is clocked 304.2 ps late and 265.9 ps early after the pin, at FF 195.1 and 170.5 ps.
+The two meet at the figures below: at SS the reference register is clocked 309.9 ps late and 270.6 ps early after the pin, at FF 200.6 and 175.8 ps.
 SRAM paths in both views are estimates: the fakeram macros have typical timing only, derated by 10% either way.
 
 The SDCs give the reference as numbers because the sign-off helper chose a different register at each corner.
-Read back on the hand-off netlist and SPEF, every port group's worst slack equals that under the sign-off SDCs at both corners (runs, hand-off SDC read-back).
-In shift mode OpenSTA passes no edge through the divider's clock gate held open, so an OpenSTA session shows false hold misses of up to 63 ps at ``scan_out``; sign-off times through the gate and passes.
+The SPEF is extracted from the final DEF with OpenROAD's extractor and the platform's via resistances, as sign-off extracts, so its parasitics equal those that sign-off timed.
+Read back in OpenSTA on the hand-off netlist and SPEF, every port group's worst slack equals that under the sign-off SDCs, and in both modes at both corners every endpoint is timed and the worst setup and hold slack equal sign-off's own (runs, hand-off SDC read-back).
+Shift mode is timed with ``scan_en`` held at 1 on the scan flops' ``SE`` pins and the clock gates' enables left free, so that OpenSTA passes both clock edges through every gate and ``clk_div2`` is ``clk`` through the open divider gate. A chip team that sets ``scan_en`` or ``test_mode`` by case analysis at the ports leaves 14,521 endpoints untimed in OpenSTA (note Zamora-SLM constraints, section Modes).
 
 Pins
 ----
@@ -129,8 +130,26 @@ The chip's grid must land on them at points every 40 um along each rail, the VSS
      - 0.65% (4.10 mV)
      - ``grid_feed20``, commit a6aa35d
 
-Both are static, at SS, on 0.63 V, with 4 mW for each 256x128 SRAM and 2 mW for each smaller one (estimates: fakeram abstracts).
+Both are static, at SS, on 0.63 V, with the power below (estimates: fakeram abstracts).
 The block's own drop takes at most 1.7% of the 3% budget; the chip's drop down to the feed points comes on top and must fit in the rest.
+
+The power is sign-off's, at SS on the workload case, from the per-instance report of run ``release-1.0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - standard cells, clock tree included
+     - 34.1 mW
+   * - 35 SRAMs, from the fakeram Liberty (3.93 mW each, nearly all internal power on the clock pin)
+     - 137.4 mW
+   * - 35 SRAMs, stated power added to each instance (4 mW for each 256x128, 2 mW for each smaller one)
+     - 102.0 mW
+   * - total
+     - 273.6 mW
+
+The fakeram Liberty has one generic power table for every size, so both SRAM rows are estimates until the real macros' views replace them.
 
 Clocks
 ------
@@ -150,12 +169,12 @@ Clocks
      - 325.0 ps
      - 209.6 ps
    * - mean-arrival reference of the port budgets, late and early
-     - 304.2 and 265.9 ps
-     - 195.1 and 170.5 ps
+     - 309.9 and 270.6 ps
+     - 200.6 and 175.8 ps
 
 Clock requirement on the neighbours.
 The port budgets of the core-clock interfaces (RE stream, SCI, timer, reports) count from the block's mean register arrival, not from the ``clk`` pin, at each corner.
-The chip's tree must therefore clock the neighbouring registers of these interfaces at that arrival: about 304 ps after the block's ``clk`` pin at SS and 195 ps at FF.
+The chip's tree must therefore clock the neighbouring registers of these interfaces at that arrival: about 310 ps after the block's ``clk`` pin at SS and 201 ps at FF.
 The budget itself is the neighbour's share: an input must be stable from 0 ps to the budget after that arrival, and an output is sampled no later than the budget before the next one.
 Where the neighbour uses its whole budget, the tolerance on its clock is the block's margin beyond the budget: the worst port slack of each interface, in ps, from the hand-off read-back (runs, hand-off SDC read-back). For inputs a late neighbour spends the setup slack and an early one the hold slack; for outputs the other way round.
 
@@ -168,26 +187,26 @@ Where the neighbour uses its whole budget, the tolerance on its clock is the blo
      - Neighbour may be early by (hold, SS / FF)
    * - RE stream in
      - 320 ps
-     - 85 / 195
-     - 38 / 12
+     - 82 / 192
+     - 41 / 12
    * - SCI in
      - 280 ps
-     - 105 / 228
-     - 51 / 25
+     - 98 / 224
+     - 50 / 25
    * - timer in
      - 355 ps
-     - 68 / 183
-     - 34 / 8
+     - 70 / 184
+     - 32 / 7
    * - reports in (``m_rpt_tready``)
      - 285 ps
-     - 94 / 225
-     - 85 / 34
+     - 97 / 226
+     - 81 / 32
    * - RE, SCI, reports out
      - 320, 280, 285 ps
-     - 102 / 47 (hold; reports out the smallest)
-     - 144 / 247 (setup; SCI and RE out the smallest)
+     - 103 / 48 (hold; reports out the smallest)
+     - 145 / 247 (setup; SCI out at SS and RE out at FF the smallest)
 
-At FF the timer inputs leave 8 ps and the RE stream 12 ps: the chip's skew between those neighbours and the block's mean arrival must stay inside that, or the neighbour must add delay on its outputs.
+At FF the timer inputs leave 7 ps and the RE stream 12 ps: the chip's skew between those neighbours and the block's mean arrival must stay inside that, or the neighbour must add delay on its outputs.
 The block keeps its own registers on these ports within 5% of the period (35.5 ps) of its mean arrival, a bound of the sign-off clocks check; they lay within 9.5 ps on run ``release-1.0`` (runs, Release 1.0).
 
 ``axil_clk``.
@@ -234,7 +253,7 @@ Test
    * - inversion
      - the scan flop (SDFHx1) has only an inverting output, so each stage inverts; a chain inverts when its length is odd
    * - shift
-     - ``test_mode`` = 1 and ``scan_en`` = 1, ``clk`` at 10 ns (100 MHz); one clock, no lockup latch
+     - ``test_mode`` = 1 and ``scan_en`` = 1, ``clk`` at 10 ns (100 MHz); one clock, no lockup latch. The shift SDCs hold ``scan_en`` on the scan flops' ``SE`` pins and give both ports the scan budget, so every register, gate and port is timed in OpenSTA
    * - clock gates
      - every gate's test enable is ``scan_en``, so all gated registers shift
    * - SRAMs
@@ -250,4 +269,3 @@ What was not checked
 - Capture (``test_mode`` high, ``scan_en`` low) is no sign-off mode of its own; sign-off times the functional mode and the shift mode only.
 - No ATPG was run, so the hand-off gives no fault coverage figure.
 - The drop figures are static; no dynamic (vectored) drop analysis was run.
-- In shift mode OpenSTA passes no edge through the divider's clock gate held open, so an OpenSTA session shows false hold misses of up to 63 ps at ``scan_out``; sign-off times through the gate and passes (runs, hand-off SDC read-back).

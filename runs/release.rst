@@ -63,9 +63,14 @@ From its report.json:
    * - mutants, coverage
      - 28 of 30 caught (control 17 of 20); lines 99.7%, branches 99.2%
    * - power
-     - 273.6 mW, of which 239.4 mW is the SRAMs' stated figure (estimate)
+     - 273.6 mW at SS on the workload (estimate), of which the 35 SRAMs take 239.4 mW (see below)
 
-Every figure on an SRAM path, and the power and drop figures, are estimates from the fakeram views, which have typical timing only and no power model.
+Every figure on an SRAM path, and the power and drop figures, are estimates from the fakeram views, which have typical timing only and a generic power table.
+
+This record first gave the 239.4 mW as the SRAMs' stated figure, which is wrong.
+The stated figures add up to 102.0 mW (16 macros of 256x128 at 4 mW, 19 of 256x64 or 256x32 at 2 mW), and sign-off adds each macro's to that instance's own power.
+The rest, 137.4 mW, is what the fakeram Liberty gives the 35 instances on the workload: 3.93 mW each whatever its size, of which 3.80 mW is internal power on the clock pin and 0.13 mW leakage.
+The per-instance power report of the run (``power/instances.tsv``) gives these, and 34.1 mW for the standard cells.
 
 Own checks
 ----------
