@@ -5,12 +5,12 @@ zamora_slm,cell_area_um2,14135.9
 zamora_slm,core_area_um2,74956.5
 zamora_slm,die_area_um2,76168.3
 zamora_slm,excepted_endpoints,8
-zamora_slm,exceptions,8
+zamora_slm,exceptions,7
 zamora_slm,hold_slack_ns,0.006953
 zamora_slm,max_delays_ns,0.709
 zamora_slm,period_ns,0.709
 zamora_slm,power_mw,273.562
 zamora_slm,setup_slack_ns,0.014499
 zamora_slm,synth_cells,79075
-zamora_slm,timed_endpoints,81920
+zamora_slm,timed_endpoints,81926
 zamora_slm,wire_length_um,731750
