@@ -135,19 +135,20 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 # HAND-OFF
 # The views that chip integration takes, gathered in one folder from one routed
 # database. Its sums are taken first and checked last, so that a flow run in
-# between fails the hand-off, and final.odb is never remade from here.
+# between fails the hand-off, and final.odb and final.spef are never remade from
+# here: with final.odb marked old, make would extract the SPEF again.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_DATABASE = $(addprefix $(FLOW)/final.,odb def v spef gds)
 handoff:
 	@for file in $(HANDOFF_DATABASE); do test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@md5sum $(HANDOFF_DATABASE) > $(HANDOFF)/database.md5
-	@$(MAKE) --no-print-directory -o $(FLOW)/final.odb views
+	@$(MAKE) --no-print-directory -o $(FLOW)/final.odb -o $(FLOW)/final.spef views
 	cp $(FLOW)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(FLOW)/final.v $(HANDOFF)/$(DESIGN).v
 	cp $(FLOW)/final.spef $(HANDOFF)/$(DESIGN).spef
 	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(HANDOFF)/
-	@$(MAKE) --no-print-directory -o $(FLOW)/final.odb handoff-sdc clock-report
+	@$(MAKE) --no-print-directory -o $(FLOW)/final.odb -o $(FLOW)/final.spef handoff-sdc clock-report
 	cp $(REPORTS)/clock_slow.txt $(HANDOFF)/$(DESIGN)_clock_slow.txt
 	cp $(REPORTS)/clock_fast.txt $(HANDOFF)/$(DESIGN)_clock_fast.txt
 	tclsh scripts/check_lef.tcl $(HANDOFF)/$(DESIGN).lef
