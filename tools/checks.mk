@@ -8,7 +8,11 @@ SLOW_LIBS = $(shell echo 'source flow/config.tcl; puts $$slow_libs' | FLOW_HOME=
 
 SIMULATE = $(SIM_TOOL) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1
 
-.PHONY: xcheck xcheck-bad latency latency-bad scan-sim scan-sim-bad equivalence equivalence-bad
+# The benches and cases of this tree; the ECO's checks point them at its patched copy.
+BENCH_DIR = tb
+BENCH_CASES =
+
+.PHONY: xcheck xcheck-bad latency latency-bad race race-bad scan-sim scan-sim-bad equivalence equivalence-bad
 
 # FOUR-STATE RESET CHECK
 XCHECK_FAULT = tests/faults/report_tvalid_reset.patch
@@ -16,7 +20,7 @@ xcheck_models = tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/fakera
 
 # $(1) folder that holds rtl/, $(2) log
 define xcheck_run
-$(SIMULATE) +incdir+$(1)/rtl $(addprefix $(1)/,$(DESIGN_FILES)) $(xcheck_models) tb/zslm_xcheck_tb.sv \
+$(SIMULATE) +incdir+$(1)/rtl $(addprefix $(1)/,$(DESIGN_FILES)) $(xcheck_models) $(BENCH_DIR)/zslm_xcheck_tb.sv \
   --top zslm_xcheck_tb > $(2) 2>&1 && grep -q "^XCHECK PASS" $(2)
 endef
 
@@ -46,7 +50,8 @@ latency_models = tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/faker
 # $(1) folder that holds rtl/, $(2) case, $(3) log
 define latency_run
 $(SIMULATE) --two-state=random:1 --two-state-module $(DESIGN) +incdir+$(1)/rtl $(addprefix $(1)/,$(DESIGN_FILES)) \
-  $(latency_models) tb/zslm_tb.sv tb/zslm_latency_tb.sv --top zslm_latency_tb +case=$(2) > $(3) 2>&1 && grep -q "^LATENCY PASS" $(3)
+  $(latency_models) $(BENCH_DIR)/zslm_tb.sv $(BENCH_DIR)/zslm_latency_tb.sv --top zslm_latency_tb +case=$(2) $(BENCH_CASES) > $(3) 2>&1 && \
+grep -q "^LATENCY PASS" $(3)
 endef
 
 latency:
@@ -69,6 +74,43 @@ latency-bad:
 	  grep -q "^LATENCY FAIL .* over their bounds" $$folder/sim.log || { tail -3 $$folder/sim.log; echo "latency-bad: $$fault failed, but not on a bound"; exit 1; }; \
 	  echo "latency-bad: $$(basename $$fault) refused: $$(grep '^LATENCY FAIL' $$folder/sim.log | tail -1)"; \
 	done
+
+# START AND WRITE ORDER
+# Revision 1.1 only, on the patched copy that eco-source writes, since rtl/
+# stays as released. The core starts from zeros: with random flops the reset
+# delay can read 0 on the first three edges, and the RTL's assertions then fire
+# on the random state before the reset arrives.
+RACE_CASES = start_write loopback_resets
+race_models = tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/fakeram*.v))
+
+# $(1) folder that holds rtl/, $(2) case, $(3) log
+define race_run
+$(SIMULATE) --two-state=0 --two-state-module $(DESIGN) +incdir+$(1)/rtl $(addprefix $(1)/,$(DESIGN_FILES)) \
+  $(race_models) $(ECO_SRC)/tb/zslm_tb.sv $(ECO_SRC)/tb/zslm_race_tb.sv --top zslm_race_tb \
+  +case=$(2) +cases=$(ECO_SRC)/tests/cases > $(3) 2>&1 && grep -q "^RACE PASS" $(3)
+endef
+
+race: eco-source
+	@mkdir -p $(CHECKS)/race
+	@for name in $(RACE_CASES); do \
+	  if $(call race_run,$(ECO_SRC),$$name,$(CHECKS)/race/$$name.log); then \
+	    echo "race ($$name): $$(grep '^RACE PASS' $(CHECKS)/race/$$name.log | sed 's/^RACE PASS //')"; \
+	  else grep -m 3 "RACE FAIL\|BENCH FAIL" $(CHECKS)/race/$$name.log; echo "race: FAILED, see $(CHECKS)/race/$$name.log"; exit 1; fi; \
+	done
+
+# The fault patch delays the scheduler's copy of tx_loopback by one cycle, so
+# a slot that starts just after the write's edge keeps the old value. The
+# check must refuse it on the order, not with a bench failure.
+race-bad: eco-source
+	@fault=$(ECO_SRC)/tests/faults/loopback_late_sample.patch; \
+	head -1 $$fault | grep -q "deliberate test bug" || { echo "race-bad: $$fault is not marked as a test bug"; exit 1; }; \
+	rm -rf $(CHECKS)/race_bad && mkdir -p $(CHECKS)/race_bad && cp -r $(ECO_SRC)/rtl $(CHECKS)/race_bad/; \
+	patch -s -p1 -F0 -d $(CHECKS)/race_bad < $$fault || { echo "race-bad: $$fault does not apply"; exit 1; }; \
+	if $(call race_run,$(CHECKS)/race_bad,start_write,$(CHECKS)/race_bad/sim.log); then \
+	  echo "race-bad: the check passed $$fault"; exit 1; fi; \
+	grep -q "^RACE FAIL .* against the start and write order" $(CHECKS)/race_bad/sim.log || \
+	  { tail -3 $(CHECKS)/race_bad/sim.log; echo "race-bad: $$fault failed, but not on the order"; exit 1; }; \
+	echo "race-bad: $$(basename $$fault) refused: $$(grep '^RACE FAIL' $(CHECKS)/race_bad/sim.log)"
 
 # SCAN SHIFT
 scan_models = $(CHECKS)/models/cells.v tb/models/SDFH_ASAP7_75t.v tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/fakeram*.v))
