@@ -87,3 +87,80 @@ The four-state reset check (``make xcheck``) passes, and fails as it should on t
 The planted faults ``state_spacing_three.patch`` (the rule that R2-1 broke) and ``collision_pairwise.patch`` (the pairwise rule of DR-4) each fail the bench in sign-off's fault check.
 DR-6 is closed by the routed layout: slow-corner setup slack is +19.0 ps with OCV and uncertainty in sign-off.
 DR-7 is closed at 4 lanes with 21,241 cycles of 24,000. The requirements accept 2 lanes, which cannot meet the bound; this conflict stays recorded here.
+
+Revision 1.1
+------------
+
+Before the revision's RTL change was written, the requirements, the plan (section Revision 1.1: RF loopback) and the interface (section Transmit loopback) were reviewed once more, by a reader who had no part in them, for faults at mode changes, resets and register writes.
+The planned change itself held: every reader of ``slot_skip`` is qualified by ``start_slot``, so the scheduler needs no new flop, and the field reaches every reader through one cone.
+The findings are in the specification, the test plan and the ECO plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1.1-1
+     - ambiguity
+     - A ``CONFIG`` write (bit 16 set) and a ``CONFIG`` read presented together are taken on one ``axil_clk`` edge. The read value is combinational from the old flops, so it returns the old value, where the interface said a read returns the new value at once.
+     - Interface: a read taken on the write's edge returns the old value, a read on a later edge the new one.
+     - ``tx_loopback`` (write-and-read op)
+   * - R1.1-2
+     - fault
+     - The interface says a write with ``s_axil_wstrb`` 0x3 leaves the field alone, but the ops word had no strobe field and the model's register write no strobes, so no case could drive it.
+     - Write ops carry a strobe (0 means 0xF, so the release 1.0 cases are unchanged), and the model writes only the strobed bytes.
+     - ``tx_loopback`` (strobes 0x4, 0x3, 0xF with junk, 0xB)
+   * - R1.1-3
+     - fault
+     - "A write in a start cycle" cannot be placed by the ops, which are ordered by waits, not cycles, and the start cycle depends on when the end marker and the last RE meet.
+     - A case that holds a ``CONFIG`` write while the end marker arrives over a range of cycles, in both ``axil_clk`` phases and both directions, and a wrapper bench that decides each slot's value from the observed order of the start and the write.
+     - ``start_write`` with the race bench (``make race``)
+   * - R1.1-4
+     - fault
+     - Three release 1.0 cases expect ``ID`` 0x5A53_4C01 and fail on the revised RTL; regenerated in place, the frozen release would no longer pass its own bench.
+     - The ECO's patch carries the model change and the regenerated cases; the frozen tree keeps its own. The plan says "same reports and registers, apart from ``ID``".
+     - ``axil_reset``, ``core_reset``, ``reg_during_slot`` on both trees
+   * - R1.1-5
+     - fault
+     - The plan named the routed database of release 1.0.1 as the ECO's start before that release existed.
+     - The ECO starts from the final DEF and database that make rebuilds for release 1.0.1; the ECO's record gives their MD5s.
+     - ``[frozen]`` start of the ECO's sign-off
+   * - R1.1-6
+     - ambiguity
+     - After the register reset alone, "a slot that starts at that edge" could use either value; and the register reset ends 10 ``clk`` edges after the synchronized release, not 8.
+     - Interface: a slot whose start cycle ends at or before the clearing edge keeps the old value, one that begins at or after it uses 0; the release is 10 edges after the synchronized release, 12 after ``axil_rst_n`` rises.
+     - ``loopback_resets``; first-access check of the race bench
+   * - R1.1-7
+     - ambiguity
+     - With ``m_rpt_tready`` low, ``SLOTS`` counts and ``slot_busy`` falls when the summary is handed to the report stream, up to two beats ahead of the port.
+     - Interface states the hand-over as the point of counting.
+     - ``backpressure``, ``tx_loopback`` with report stalls
+   * - R1.1-8
+     - note
+     - The four-state reset check read only ``STATUS`` and started no slot, so an unreset field would not show.
+     - The check reads ``CONFIG`` after both resets (0x0000_331B, no X) and sends a marked empty slot (summary known, bit 7 set).
+     - ``make xcheck`` on the patched copy
+   * - R1.1-9
+     - note
+     - The plan's timing table lacked the new flop's longest paths, through the gated skip and back east to the summary and tag counters.
+     - Listed in the plan's timing table, with the replacement of ``remap16239`` kept in SLVT.
+     - ECO timing report (run record of the ECO)
+   * - R1.1-10
+     - note
+     - The target's margin listed 5 cells but added 6, and the gaps that the two shrunk cells leave were not refilled.
+     - Cells added at most 15; the ECO refills every gap and reports the decap that it removes.
+     - sign-off goals and placement on the ECO
+   * - R1.1-11
+     - note
+     - The ``[frozen]`` table dropped ``clock_tree`` and ``placement``, and the synthesized netlist for equivalence was not named.
+     - Both are kept, with ``except`` entries for the new flop and the two remade cells; ``files.synth`` is the synthesis of the patched copy.
+     - sign-off ``frozen`` and ``equiv`` on the ECO
+   * - R1.1-12
+     - note
+     - Release 1.0 software that writes ``CONFIG`` with bit 16 set turns the skip off on revision 1.1.
+     - The interface asks for 0 in reserved bits; the integration notes of release 1.1 state it as a compatibility change.
+     - ``tx_loopback`` (strobe 0xF with junk)

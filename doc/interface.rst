@@ -38,7 +38,7 @@ A slot is handled in this order:
 
 1. Intake. RE beats are written to the RE banks and SCI words are stored, each as it arrives. The SCI list is closed by its end marker and the RE data by ``s_re_tlast``.
 2. Start. Processing of the slot starts once both have arrived, the previous slot has finished, and no link operation is executing.
-3. Skip check. If the latest transmit mask marks the slot's tag, the slot is skipped and only its summary beat is sent.
+3. Skip check. If the latest transmit mask marks the slot's tag and ``CONFIG.tx_loopback`` is 0, the slot is skipped and only its summary beat is sent. While ``tx_loopback`` is 1 (revision 1.1), no slot is skipped.
 4. Lookup. Each stored claim's (source ID, destination ID) is looked up in the peer-ID table.
 5. Collision resolution and estimation. Each (subchannel, DMRS port) pair with exactly one claimant is estimated as a job, if that claimant's link is in the table. Pairs with two or more claimants are dropped for all of them, and each dropped pair of a known peer is counted in that peer's state.
 6. State update. Each job result is filtered into the peer's channel-state and peer-state words, in job order.
@@ -162,7 +162,8 @@ Timer
      - Bit ``t`` is 1 if the UE transmitted in the slot whose tag is ``t``. Sampled when ``tmr_slot`` is high.
 
 The mask register resets to 0.
-The skip check reads the mask register as it is in the cycle that the slot's processing starts.
+The skip check reads the mask register and ``CONFIG.tx_loopback`` as they are in the cycle that the slot's processing starts.
+A slot whose tag the mask marks is skipped only if ``tx_loopback`` is 0 in that cycle (see Transmit loopback).
 
 Report stream (AXI4-Stream master)
 ----------------------------------
@@ -220,7 +221,7 @@ A skipped slot sends its summary beat alone.
    * - 6:0
      - claims stored (0 to 64), stale ones included
    * - 7
-     - slot skipped (transmit slot)
+     - slot skipped (transmit slot); 0 for a slot that ``tx_loopback`` let through
    * - 14:8
      - jobs estimated (0 to 54)
    * - 15
@@ -265,13 +266,13 @@ Address bits 1:0 are ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5A53_4C01
-     - Block identity and version
+     - 0x5A53_4C02
+     - Block identity and version: 0x5A53_4C02 in revision 1.1 (0x5A53_4C01 in revision 1.0)
    * - 0x04
      - ``CONFIG``
      - RW
      - 0x0000_331B
-     - [4:0] ``n_subch``, subchannels in the band (values 0 and above 27 act as 27); [10:8] ``k_cs``, channel-state filter shift; [14:12] ``k_ps``, peer-state filter shift
+     - [4:0] ``n_subch``, subchannels in the band (values 0 and above 27 act as 27); [10:8] ``k_cs``, channel-state filter shift; [14:12] ``k_ps``, peer-state filter shift; [16] ``tx_loopback``, 1 turns the transmit-slot skip off (revision 1.1; reserved in revision 1.0, read as 0 and written without effect)
    * - 0x08
      - ``STATUS``
      - RO, W1C
@@ -291,12 +292,50 @@ Address bits 1:0 are ignored.
      - ``SLOTS``
      - RO
      - 0
-     - [15:0] slots processed and not skipped; [31:16] slots skipped (both wrap)
+     - [15:0] slots processed and not skipped, those that ``tx_loopback`` let through included; [31:16] slots skipped (both wrap)
 
 ``CONFIG`` is sampled when a slot's processing starts, so a write during a slot takes effect from the next slot.
 ``slot_busy`` is 1 from a slot's start to its summary beat.
 ``link_busy`` is 1 from a ``LINK_CMD`` write to its response.
 The ``SLOTS`` counters are cleared by the core reset.
+
+Transmit loopback (revision 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The modem's factory test receives the UE's own transmissions through an RF loopback.
+The transmit mask marks the tags of those slots, and revision 1.0 skips every such slot, so it reports nothing in that test.
+``CONFIG.tx_loopback`` turns the skip check off.
+While it is 0 the block behaves as revision 1.0, apart from the ``ID`` value.
+
+``tx_loopback`` is written with the other ``CONFIG`` fields in a flop of the register slave on ``axil_clk`` and reaches the core as a level, as ``n_subch``, ``k_cs`` and ``k_ps`` do.
+It lies in byte 2, so a write changes it only with ``s_axil_wstrb[2]`` high; a write with ``s_axil_wstrb`` 0x3 leaves it as it was.
+A slot's start is one ``clk`` cycle, the start cycle; a register changes on the ``axil_clk`` rising edge at which its write is taken (``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_wvalid`` and ``s_axil_wready`` high), which is also a ``clk`` rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event
+     - Outcome for ``tx_loopback``
+   * - A slot's processing starts
+     - The skip check reads ``tx_loopback`` as the register holds it in the start cycle, together with the mask register, ``n_subch``, ``k_cs`` and ``k_ps``. With 1, a slot whose tag the mask marks is processed and reported like any other slot: lookup, estimation, a record for each active peer, and a summary beat with bit 7 clear and bits 31:24 giving the peers reported. ``SLOTS[15:0]`` counts it when its summary beat is handed to the report stream, and the RE stream and SCI link are held off as for a processed slot. With 0, the slot is skipped as in revision 1.0. The decision, skipped or processed, holds until the slot's summary beat. While ``m_rpt_tready`` is low, the hand-over (and so the ``SLOTS`` count and the fall of ``STATUS.slot_busy``) can lead the beat at the port by up to two beats.
+   * - A ``CONFIG`` write taken in the start cycle
+     - The write is taken on the edge that ends the start cycle, so the register still holds the old value during that cycle: the slot uses the old value and the new one applies from the next slot. A slot that starts in the ``clk`` cycle after that edge, or later, uses the new value. Because ``axil_clk`` rises on every other ``clk`` edge, a slot that starts in either ``clk`` cycle of the ``axil_clk`` cycle ending with the write's edge uses the old value.
+   * - An AXI4-Lite write during a slot
+     - The write is taken and answered as any ``CONFIG`` write. A read taken on the same ``axil_clk`` edge as the write returns the old value, and a read taken on a later edge returns the new one. The slot in progress keeps the decision of its start cycle; the new value applies from the next slot's start. ``STATUS.slot_busy`` tells whether a slot is in progress.
+   * - Core reset (``rst_n``) alone
+     - ``tx_loopback`` keeps its value, as all register contents do. The slot in progress is lost. The mask register returns to 0, so no slot is skipped until a ``tmr_slot`` strobe after the sweep loads a mask that marks its tag. AXI4-Lite transfers are held off during the reset and the sweep, so the field cannot change then. The first slot after the sweep uses the value kept.
+   * - Register-domain reset (``axil_rst_n``) alone
+     - ``tx_loopback`` returns to 0 with the other ``CONFIG`` fields at the first ``axil_clk`` rising edge on which the register domain is in reset. The reset passes two synchronizer flops and two delay flops on ``clk``, so that is the fifth or sixth ``clk`` rising edge after ``axil_rst_n`` falls (one more if the synchronizer takes the fall an edge late). The core keeps processing: a slot whose start cycle ends at or before that edge keeps the old value, and one whose start cycle begins at or after it uses 0, in reset or after it, so transmit slots are skipped again until ``tx_loopback`` is written to 1.
+   * - Both resets together
+     - ``tx_loopback`` is 0 once ``axil_clk`` runs again (the register domain sees at least 4 of its edges in reset), before the sweep ends, so no slot uses a value from before the reset. At power-up it is 0.
+   * - First access after the core reset
+     - The AXI4-Lite ports accept again when ``STATUS.core_ready`` rises after the sweep. A read of ``CONFIG`` returns ``tx_loopback`` as it was before the reset; ``ID`` reads 0x5A53_4C02.
+   * - First access after the register-domain reset
+     - The register reset ends 10 ``clk`` rising edges after the synchronized release (8 of stretch and 2 of delay), 12 after ``axil_rst_n`` rises, and the AXI4-Lite ports accept again from then if the core is ready. A read of ``CONFIG`` returns 0x0000_331B, so ``tx_loopback`` is 0; a write of 1 applies from the first slot whose start cycle begins at or after the write's edge.
+
+Revision 1.0 has no ``tx_loopback``: bit 16 of ``CONFIG`` is reserved, reads 0 and ignores writes, and ``ID`` reads 0x5A53_4C01.
+Software tells the revisions apart by ``ID`` and should write 0 to reserved bits, since in revision 1.1 a write of ``CONFIG`` with bit 16 set and ``s_axil_wstrb[2]`` high turns the skip off.
 
 Peer-ID table and link operations
 ---------------------------------
@@ -324,11 +363,11 @@ Core reset (``rst_n`` low):
 - ``s_re_tready``, ``sci_ready`` and ``m_rpt_tvalid`` are low. ``tmr_slot`` is ignored.
 - After release the core clears all 18 state banks and the peer-ID table, one address a cycle, 256 cycles. ``STATUS.core_ready`` then rises and the core ports accept transfers.
 - Any slot in progress is lost. Its report stops where it was, without a summary beat.
-- The register domain holds off new AXI4-Lite transfers while the core is in reset or sweeping. A ``LINK_CMD`` write waiting for its operation is answered with SLVERR, and ``STATUS.link_abandoned`` is set. Register contents are kept.
+- The register domain holds off new AXI4-Lite transfers while the core is in reset or sweeping. A ``LINK_CMD`` write waiting for its operation is answered with SLVERR, and ``STATUS.link_abandoned`` is set. Register contents are kept, ``CONFIG.tx_loopback`` included.
 
 Register-domain reset (``axil_rst_n`` low):
 
-- All AXI4-Lite ready and valid outputs are low, and registers return to their reset values.
+- All AXI4-Lite ready and valid outputs are low, and registers return to their reset values (``CONFIG.tx_loopback`` to 0, see Transmit loopback).
 - A link operation that the core has started is completed, and its response is discarded. One that it has not started is cancelled.
 - The core keeps processing, with the configuration that it sampled at the slot's start.
 

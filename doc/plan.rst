@@ -340,3 +340,215 @@ Hierarchy
 ---------
 
 The block is one flat level with no hardened partitions, so sign-off timing is flat and no timing of our own across levels is needed.
+
+Revision 1.1: RF loopback
+-------------------------
+
+Request
+~~~~~~~
+
+The modem's factory test receives the UE's own transmissions through an RF loopback.
+The block skips every slot whose tag the transmit mask marks, so it reports nothing in that test.
+Revision 1.1 adds ``CONFIG.tx_loopback`` at bit 16, read-write, reset 0.
+While it is 1 the skip check is off: a marked slot is processed, reported and counted in ``SLOTS`` like any other slot, and its summary beat has bit 7 clear.
+It is read with the other ``CONFIG`` fields when a slot's processing starts, so a write during a slot takes effect from the next slot.
+While it is 0 the block behaves as release 1.0. ``ID`` reads 0x5A53_4C02 whatever the field holds, and nothing else changes at the ports or registers.
+The Zamora-SLM interface, section Transmit loopback (revision 1.1), gives the outcome at a slot start, at a write in the start cycle or during a slot, and at each reset.
+
+The change is made as a functional ECO on the routed database of release 1.0.1.
+The frozen RTL and scripts stay as they are, so that make still rebuilds that database.
+The RTL and test changes are a patch that make applies to a copy, and the ECO is a script on the database, with a sign-off configuration of its own: the same limits, a ``[frozen]`` table and the targets below.
+
+RTL change
+~~~~~~~~~~
+
+- ``zslm_regs``: one flop ``config_tx_loopback`` on ``clk_div2``, set to 0 by the register-domain reset and written from ``s_axil_wdata[16]`` by a ``CONFIG`` write with ``s_axil_wstrb[2]`` high, as ``config_k_cs`` and ``config_k_ps`` are written with byte 1. It leaves the module as ``cfg_tx_loopback``. The ``CONFIG`` read value carries it at bit 16. ``BLOCK_ID`` becomes 0x5A53_4C02, which changes read-back bits 0 and 1 of ``ID`` only.
+- ``zamora_slm``: the wire ``cfg_tx_loopback`` from ``u_regs`` to ``u_sched``.
+- ``zslm_scheduler``: the input ``cfg_tx_loopback``, and ``slot_skip = tx_mask_q[marker_tag] && !cfg_tx_loopback``. This gates the skip check and nothing else.
+- The scheduler samples the field as it samples the others: combinationally, in the cycle of ``start_slot``, from the register flop. ``n_subch``, ``k_cs`` and ``k_ps`` are copied into ``slot_n_subch``, ``slot_k_cs_q`` and ``slot_k_ps_q`` because the slot uses them to its end. ``slot_skip`` is used only in the start cycle, and the flops that take it there keep the decision: ``slot_state`` (summary or estimation), ``summary_q[7]`` and ``summary_q[31:24]``, ``summary_valid_q``, ``re_release_q``, ``buffer_released``, and everything that ``start_est`` starts. So the scheduler needs no new flop.
+- The ``SLOTS`` counters choose by ``summary_q[7]`` at the summary beat and need no change: a slot let through has bit 7 clear and counts as processed.
+- ``s_axil_wdata[16]`` and ``s_axil_wstrb[2]`` are read already (``LINK_ID``), so the sign-off configuration's unread-input allowances stay as they are. The block gets one register more: 19,017 scan flops.
+- The patch also gives the reference model the field and write strobes, regenerates the three cases that read ``ID``, and adds cases with marked slots and the field set, a write in a start cycle and during a slot, each reset alone, and partial strobes. Every existing case runs with the field at 0 and must give the same reports and registers as release 1.0, apart from ``ID``. The frozen tree keeps its own cases, so release 1.0.1 still passes its own bench.
+
+ECO plan
+~~~~~~~~
+
+What follows was found by query on the release database: its DEF read into OpenROAD (OpenROAD 26Q2 here cannot read the layout tool's database, schema 0.139 against 0.129; the DEF gave the same placement before and after its finish stage was run again), the routed netlist, the chain tracer of the scan check, and a timing session on the routed netlist with its SPEF under the functional SDC, with the tree taken as built.
+That session gives setup +14.5 ps at SS and hold +7.0 ps at FF as worst slacks, the sign-off figures.
+Places are lower-left corners in um.
+
+.. list-table:: Logic the ECO touches, today
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Function
+     - Instances (cell)
+     - Place and connections
+   * - ``CONFIG`` flops
+     - ``u_regs.config_k_ps[2]``, ``config_k_ps[1]`` and the other nine (SDFHx1)
+     - 312.8 to 317.4, 138.2 to 143.6; ``config_k_ps[2]`` at 312.768, 142.560. Clock leaf ``clknet_leaf_2_net9336`` (BUFx8 at 311.580, 144.180, 19 sinks), scan enable ``net6609``
+   * - byte-1 write enable of ``CONFIG``
+     - ``_114973_`` (OR2x2), ``_114974_`` (INVx1), ``_115014_`` (AO21x1), ``_115015_`` (INVx1); not-a-``CONFIG``-write ``_115006_`` (OR4x1), net ``_052367_``
+     - 313.3 to 314.4, 140.7 to 144.5; ``_115006_`` at 328.752, 139.860
+   * - read decode
+     - ``_100367_`` (word 0, ``ID``), ``_100368_`` (word 1, ``CONFIG``), both AND4x1
+     - 315.900, 141.750 and 315.738, 141.480; nets ``_036658_`` (5 readers) and ``_036659_`` (11 readers)
+   * - read-back bit 16
+     - ``_114897_`` (AO221x1), ``_114898_`` (AO332x1), ``u_regs.s_axil_rdata[16]``
+     - 310.068, 153.090; 312.228, 155.790; 312.768, 156.600. Pin C of ``_114897_`` is the ``ID`` term ``_052257_`` from ``_114896_`` (AND2x2, word 0 and not in reset), shared by the 8 ``ID`` bits above 15 that are 1
+   * - read-back bit 0
+     - ``_127342_`` (AO221x1), then ``_127343_``, ``_127344_``, ``_127345_``, ``u_regs.s_axil_rdata[0]``
+     - 312.714, 145.260; the flop at 334.908, 144.990. Pin C of ``_127342_`` is word 0, the ``ID`` bit 0 that becomes 0
+   * - read-back bit 1
+     - ``_127563_`` (AO332x1), ``_127564_`` (AO221x1), ``_127565_`` (AO32x1), ``u_regs.s_axil_rdata[1]``
+     - 313.254, 143.370; 314.928, 143.640; the flop at 334.476, 144.180. No ``ID`` term today
+   * - transmit mask
+     - ``u_sched.tx_mask_q[0]`` to ``[7]`` (SDFHx1), each QN into an INVx1
+     - 271.5 to 274.3, 140.9 to 144.2
+   * - marker tag mux
+     - ``_114849_``, ``_114850_`` (AO32x1), ``_114851_``, ``_114852_`` (AO22x1), ``_127753_`` (AO22x2), ``_114853_`` (AO33x2); selects ``u_sched.marker_tag[0]`` to ``[2]``
+     - 273.6 to 275.1, 126.9 to 129.9; the tag flops at 274.7 to 277.0, 126.6 to 128.0
+   * - ``slot_skip``
+     - ``_136541_`` (AO21x2), net ``_075922_``
+     - 274.806, 126.090. Readers: ``_136867_`` (AO32x1, 313.254, 120.420) into ``u_sched.summary_q[7]`` (312.552, 120.150); ``_136868_`` (AND2x4, 312.930, 126.090), start and skip, into ``slot_state``, ``summary_valid_q`` and the intake; ``_139666_`` (NOR2x1, 313.146, 118.800) into summary bits 31:24; ``remap11665`` (AO211x2, 273.510, 111.780), the buffer release
+   * - not ``slot_skip``, ``start_est``
+     - ``remap16239`` (AOI21x1), a copy of the last mux stage, net ``net14656``; ``remap16240`` (AND2x4) gives ``start_est``
+     - 284.904, 122.580 and 294.462, 118.800; ``remap16240`` drives 7 loads
+   * - ``SLOTS`` counters
+     - ``u_sched.slots_processed_q`` and ``slots_skipped_q`` (32 SDFHx1)
+     - 307.9 to 314.1, 147.7 to 159.0; unchanged
+
+Near each of these places, a 10 um square window is 59 to 61% logic and 39 to 41% fill, with 20 to 30 runs of fill a scan flop wide, so every new cell goes into a fill run beside the cells it joins and no cell moves.
+
+.. list-table:: Change
+   :header-rows: 1
+   :widths: 6 30 24 40
+
+   * - #
+     - Cell
+     - Place (row y, x)
+     - Function and connections
+   * - 1
+     - ``u_regs.config_tx_loopback$_DFFE_PP_``, SDFHx1_ASAP7_75t_R, added
+     - 142.830, 314.982 (run of 1.674 um beside ``config_k_ps[1]``)
+     - CLK ``clknet_leaf_2_net9336``, SE ``net6609``; QN is ``not tx_loopback``, net T
+   * - 2 to 5
+     - NOR2x1, AO21x1, INVx1, AO32x1, added
+     - 140.670, from 314.442 (run of 2.754 um beside ``_115014_``)
+     - byte-2 write enable and D, as the byte-1 cells: NOR2 of reset (``net136``) and ``s_axil_wstrb[2]`` (``net9120``); AO21 hold of not-reset (``net8798``) and ``_052367_`` or the NOR2; its inverse; AO32 of write, not-reset and ``s_axil_wdata[16]`` (``net9101``), or ``tx_loopback`` and hold
+   * - 6
+     - INVx1, added
+     - same run
+     - ``tx_loopback`` from T, for the hold term and the read-back
+   * - 7
+     - BUFx4f, added
+     - 142.020, 314.928 (run of 1.080 um)
+     - drives T to the scheduler, so that the flop's QN keeps a short load
+   * - 8
+     - AO31x2, added
+     - 153.090, 310.608 (run of 0.972 um beside ``_114897_``)
+     - word 1 and ``tx_loopback`` and not-reset (``net137``), or ``_052257_``; drives pin C of ``_114897_``: ``CONFIG`` bit 16
+   * - 9
+     - OR2x2, added
+     - 143.640, 315.468 (run of 0.594 um beside ``_127564_``)
+     - ``_066163_`` or word 0; drives pin C of ``_127564_``: ``ID`` bit 1 becomes 1
+   * - 10
+     - AND2x2, added
+     - 126.090, 274.482 (run of 0.324 um beside ``_136541_``)
+     - ``_075922_`` and T; takes the 4 readers of ``_075922_``: the gated ``slot_skip``
+   * - 11
+     - ``_127342_``, AO221x1 to AO22x1, same name and origin
+     - 145.260, 312.714
+     - pin C (word 0) dropped: ``ID`` bit 0 becomes 0
+   * - 12
+     - ``remap16239``, AOI21x1 to NAND2x1, same name and origin
+     - 122.580, 284.904
+     - NAND of ``_075922_`` and T into ``net14656``, so ``start_est`` is ``start_slot`` and not the gated ``slot_skip``; its three old inputs are freed. It stays in SLVT (NAND2x1_ASAP7_75t_SL), as the AOI21x1 it replaces
+
+Nothing is removed or moved.
+The fill under each new cell is taken out and the rest of its run filled again, and so are the gaps of 0.054 and 0.108 um that cells 11 and 12 leave as they shrink (AO221x1 0.540 to AO22x1 0.486 um, AOI21x1 0.432 to NAND2x1 0.324 um); the runs are mostly decap, so the ECO removes some decap, which the script reports. The sign-off tool leaves fill out of its cell figures.
+Made anew under their old names at their old origins, cells 11 and 12 count as resized, not as added and removed.
+The logic in the mux, ``_136541_``, the ``tx_mask_q`` flops and their D side, ``start_slot`` and the counters stay as they are.
+
+Scan.
+The 16 chains of the routed netlist, traced as the scan check does, hold 1,189 flops each on chains 0 to 7 and 1,188 on chains 8 to 15, 19,016 in all.
+The new flop joins chain 14, which runs through the ``CONFIG`` flops, between ``u_regs.config_k_ps[2]`` (flop 1,112 from ``scan_in[14]``) and ``config_k_ps[1]``: QN of ``config_k_ps[2]`` (net ``_000123_``) to SI of the new flop, and its QN (T, before the buffer) to SI of ``config_k_ps[1]``.
+Chain 14 then has 1,189 flops, so nine chains have 1,189 and seven 1,188, within one flop; on any of chains 0 to 7 it would make 1,190, two over the shortest.
+Chain 14's inversions become odd (1,247), which the chain record gives the scan shift bench.
+
+Nets.
+About 32 nets are routed anew.
+22 existing nets gain or lose pins: ``clknet_leaf_2_net9336``, ``net6609``, ``_000123_``, ``net136``, ``net9120``, ``net8798``, ``_052367_``, ``net9101``, ``_036659_``, ``net137``, ``_052257_``, ``_036658_``, ``_066163_``, the other four nets of ``_127342_`` (``net2418``, ``_027974_``, ``_036657_``, ``_065940_``), whose pins move with the new cell, and in the scheduler ``_075922_``, ``_066374_``, ``net12258``, ``_052214_`` and ``net14656``.
+10 nets are new: T before and after the buffer, the flop's D, the three write-enable nets, ``tx_loopback``, the outputs of cells 8 and 9, and the gated ``slot_skip``.
+The longest is T after the buffer, about 60 um of half-perimeter from 315, 142 to 274.5, 126 and 285, 122.6; the gated ``slot_skip`` takes over the route of ``_075922_``, which shrinks to two short branches.
+Existing nets keep their names, and the grid is not rebuilt, since the sign-off tool counts a net as rerouted by name and shape.
+
+Timing.
+Slack today (timing session above, SS setup and FF hold, ps) and the expected slack after the ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Path
+     - Setup
+     - Hold
+     - After the ECO (setup)
+   * - mux to ``start_est``: ``tx_mask_q[6]``, ``remap16239``, ``remap16240`` to ``gen_state[0]``
+     - +106.6
+     - +90.3
+     - about +75 to +85: ``_136541_`` and the NAND2 replace the AOI21x1 (20.0 ps), about 30 ps more
+   * - mux to the ``slot_skip`` readers: ``tx_mask_q[6]``, ``_136541_``, ``remap11665`` to ``tag_count[4][0]``
+     - +128.6
+     - +69.9
+     - about +100 to +115: the AND2x2 (about 40 ps on the long net) less the lighter load of ``_136541_`` (52.6 ps today)
+   * - into ``summary_q[7]``; into summary bits 31:24; through ``_136868_``
+     - +191.2; +257.2; +204.8
+     - +69.9; +93.0; +87.9
+     - each about 20 to 30 ps less
+   * - ``start_slot`` to ``start_est`` (``list_closed`` to ``gen_state[0]``)
+     - +105.5
+     - 
+     - unchanged
+   * - new: the new flop on ``clk_div2`` to the scheduler on ``clk``, one ``clk`` period
+     - 
+     - 
+     - about +110 to +140: ``u_regs.link_req``, on the same clock beside it, reaches ``gen_state[0]`` through ``remap16240`` with +119.8 today
+   * - new: the new flop through cell 10 (274.5) back east to ``_136868_``, ``_136867_`` and ``_139666_`` (313), and through ``remap11665`` to ``tag_count``
+     - 
+     - 
+     - the longest new paths, about 80 um of wire each way, launched at the later ``clk_div2`` latency; from the mask the last leg has +128.6 today. Estimate +60 to +100, to be read by name on the ECO's timing
+   * - into ``s_axil_rdata[16]``
+     - +283.0
+     - +35.3
+     - about +270 for the new word-1 term (one AO31x2 stage)
+   * - into ``s_axil_rdata[1]``; ``s_axil_rdata[0]``
+     - +291.6; +297.2
+     - +49.3; +53.2
+     - about +265 (the OR2x2 lies on the worst path); bit 0 unchanged or better
+   * - new: into the new flop's D
+     - 
+     - 
+     - as into ``config_k_ps[2]``, +322.1 today (+418.2 from ``s_axil_wstrb[1]``)
+   * - scan hop ``config_k_ps[2]`` to ``config_k_ps[1]``
+     - 
+     - +21.3
+     - split into two hops of about the same length and slack
+
+The worst setup (+14.5 ps, lane 2 from ``input_data[18]`` to ``h_r[15]``) and hold (+7.0 ps) stay where they are.
+In the session the worst hold path runs from ``tmr_tx_mask[6]`` into the D of ``tx_mask_q[6]``; the ECO reads that flop's output but leaves its D side alone.
+No touched setup path comes within 60 ps of the worst setup slack. The touched functional paths have +35 ps of hold or more today, and the ECO only adds stages to them. So the ECO should need no timing repair; a hold buffer on a new scan hop is the most it may need.
+
+Targets.
+These become goals of the ECO's sign-off configuration, for the figures of the frozen comparison, before its first run:
+
+- cells added at most 15: the estimate is 10 (cells 1 to 10); 5 more cover a second buffer on T, hold buffers on the two new scan hops, and cells 11 and 12 if the script gives them new names.
+- cells removed at most 2: the estimate is 0; 2 cover cells 11 and 12 made under new names. No other cell goes.
+- cells resized at most 4: the estimate is 2 (cells 11 and 12); 2 more cover upsizing a driver of a new load.
+- cells moved at most 4: the estimate is 0, since every new cell goes into a fill run; 4 allow an incremental legalization to shift neighbours where a planned run cannot take its cell.
+- nets rerouted at most 64: the estimate is 32; twice that, because the router's ECO pass also reroutes neighbouring nets around new pins in windows that are 60% logic. More than that means the change is no longer local and is looked at before sign-off.
+
+The ``[frozen]`` table starts from the final DEF that make rebuilds for release 1.0.1, not from its database: the sign-off tool reads a start database with OpenROAD, and the OpenROAD here (26Q2) cannot read the layout tool's schema. The record of the ECO gives that DEF's MD5.
+It keeps ``ports``, ``pins``, ``pin_order`` and ``outline``, which the ECO does not change, and ``placement`` and ``clock_tree``, with ``except`` entries for the new flop (a new sink on ``clknet_leaf_2_net9336``) and any cell that the ECO resizes, adds beside a start cell or has to move, each with its reason.
+It cannot keep ``logic`` or ``netlist`` (a functional change) or ``base_layers`` (new cells and fill).
+The ECO configuration's synthesized netlist (``files.synth``) is a synthesis of the patched copy with the frozen synthesis script, so that equivalence compares the ECO's netlist with the revised RTL.
