@@ -226,12 +226,182 @@ ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-parts; status=$$?; \
 	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; exit $$status
 
-ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad latency latency-bad ci-layout equivalence
+ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad latency latency-bad ci-layout equivalence \
+  ci-eco-function eco-equivalence race race-bad
 
-signoff: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad latency latency-bad equivalence equivalence-bad handoff handoff-sdc-bad check-lef-bad
+# The revision 1.1 ECO: its sign-off configuration and checks.
+ECO_SIGNOFF_CONFIG = signoff/zamora_slm_eco.toml
+
+ci-eco-function: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_function -j $(SIGNOFF_CORES)
+
+# make signoff rebuilds the frozen database, applies the ECO and signs off the
+# result; make signoff-1.0.1 signs off the frozen database as release 1.0.1.
+signoff: flow eco eco-checks
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-1.0.1: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad latency latency-bad equivalence equivalence-bad handoff handoff-sdc-bad check-lef-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-.PHONY: cases ci ci-parts ci-early ci-function ci-layout signoff handoff
+.PHONY: cases ci ci-parts ci-early ci-function ci-layout ci-eco-function signoff signoff-1.0.1 handoff
 
 include tools/checks.mk
 include scripts/reports.mk
+
+# REVISION 1.1 ECO
+# The frozen database stays as make builds it. The ECO patches a copy of the
+# sources, synthesizes that copy for comparison and equivalence, and edits the
+# routed database in place of a new layout run.
+ECO = $(BUILD)/eco
+ECO_SRC = $(ECO)/src
+ECO_SYNTH = $(ECO)/synth
+ECO_FLOW = $(ECO)/flow
+ECO_SUMS = $(ECO)/sums
+ECO_CHECKS = $(ECO)/checks
+ECO_REPORTS = $(ECO)/reports
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = rtl model tb tests design.json
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
+
+.PHONY: eco eco-source eco-synth eco-equivalence eco-scan eco-floorplan eco-report eco-timing eco-xcheck eco-latency eco-clock-report eco-cell-shares eco-handoff-sdc eco-checks
+
+# The ECO keeps sums of its own, so that it never asks make to rebuild the frozen stages.
+eco_sum = $(ECO_SUMS)$(abspath $(1)).sum
+eco_sums = $(foreach file,$(1),$(call eco_sum,$(file)))
+
+$(ECO_SUMS)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum /$* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# PATCHED SOURCES
+# A patch must apply exactly: any fuzz, offset or reject stops the target. The
+# synthesis script and the equivalence reference take include files from rtl/,
+# so a patch that changes one is refused too.
+eco-source: $(ECO_SRC)/patches.md5
+$(ECO_SRC)/patches.md5: $(call eco_sums,$(ECO_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f))
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/"; exit 1; }
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for file in $(ECO_PATCHES); do \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(ECO_SRC) < $$file > $(ECO_SRC)/patch.log 2>&1; status=$$?; \
+	  cat $(ECO_SRC)/patch.log; \
+	  if [ $$status -ne 0 ] || grep -q -E "^Hunk|offset|fuzz|FAILED|reversed|ignored" $(ECO_SRC)/patch.log; then \
+	    echo "eco-source: $$file does not apply cleanly"; exit 1; fi; \
+	done
+	@for file in rtl/*.svh; do cmp -s $$file $(ECO_SRC)/$$file || { echo "eco-source: the patches change $$file"; exit 1; }; done
+	@$(CHECK_PYTHON) scripts/eco_design.py $(ECO_SRC)
+	@md5sum $(ECO_PATCHES) > $@
+	@echo "eco-source: $(words $(ECO_PATCHES)) patch(es) applied in $(ECO_SRC)"
+
+# RESYNTHESIS
+# The frozen synthesis script on the patched RTL. Its netlist is the ECO's
+# synthesized netlist for sign-off, and its stages give the equivalence hints.
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_SRC)/patches.md5 $(call eco_sums,$(SDC) tools/synth.tcl tools/tools.mk flow/config.tcl)
+	@mkdir -p $(ECO_SYNTH)
+	@echo "eco-synth: started"
+	@start=$$(date +%s); \
+	SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL)" $(SYNTHESIZE) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH)/synth.log; exit 1; }; \
+	echo "eco-synth: $$(( $$(date +%s) - start )) s" | tee $(ECO_SYNTH)/synth.time
+
+# ECO ON THE ROUTED DATABASE
+# flow/eco.tcl reads the frozen final database and writes the ECO's database,
+# DEF, netlist and GDS. The SPEF is extracted from its DEF as for the frozen flow.
+eco: $(ECO_FLOW)/final.spef
+$(call eco_sum,$(FLOW)/final.odb): $(FLOW)/final.odb
+$(ECO_FLOW)/final.odb: $(call eco_sums,$(FLOW)/final.odb $(common) flow/eco.tcl flow/gds_merge.py)
+	@test -f $(FLOW)/final.odb || { echo "eco: no $(FLOW)/final.odb; build the frozen flow first"; exit 1; }
+	@mkdir -p $(ECO_FLOW)/logs
+	@echo "eco: started"
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(ECO_FLOW) ECO_START=$(FLOW)/final.odb $(LAYOUT) flow/eco.tcl > $(ECO_FLOW)/logs/eco.log 2>&1 || \
+	  { tail -30 $(ECO_FLOW)/logs/eco.log; echo "eco: failed, see $(ECO_FLOW)/logs/eco.log"; exit 1; }; \
+	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/logs/eco.time
+
+$(ECO_FLOW)/final.spef: $(ECO_FLOW)/final.odb $(call eco_sums,flow/extract.tcl)
+	@echo "eco extract: started"
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(ECO_FLOW) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(ECO_FLOW)/logs/extract.log 2>&1 || \
+	  { tail -20 $(ECO_FLOW)/logs/extract.log; echo "eco extract: failed, see $(ECO_FLOW)/logs/extract.log"; exit 1; }; \
+	echo "eco extract: $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/logs/extract.time
+
+# ECO CHECKS
+# Equivalence of the ECO's netlist with the patched RTL, hinted by the
+# resynthesis, and the scan shift and floorplan checks on the ECO's layout.
+eco-equivalence: DESIGN_FILES := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
+eco-equivalence: EQCHECK_STAGES = $(ECO_SYNTH)/stages
+eco-equivalence: $(ECO_NETLIST) $(ECO_FLOW)/final.odb
+	@test -f $(ECO_FLOW)/final.v || { echo "eco-equivalence: no $(ECO_FLOW)/final.v; run make eco first"; exit 1; }
+	@$(call eqcheck_run,$(ECO_FLOW)/final.v,$(shell readlink -f $(BUILD))/eco/checks/eqcheck); \
+	if [ $$status -ne 0 ]; then echo "eco-equivalence: FAILED, see $(ECO_CHECKS)/eqcheck/run.log"; exit 1; fi; echo "eco-equivalence: passed"
+
+eco-scan: $(CHECKS)/models/cells.v $(ECO_FLOW)/final.odb
+	@test -f $(ECO_FLOW)/final.v || { echo "eco-scan: no $(ECO_FLOW)/final.v; run make eco first"; exit 1; }
+	@$(call scan_run,$(ECO_FLOW)/final.v,$(ECO_CHECKS)/scan); \
+	if [ $$status -ne 0 ]; then echo "eco-scan: FAILED, see $(ECO_CHECKS)/scan"; exit 1; fi; echo "eco-scan: passed"
+
+eco-floorplan: $(ECO_FLOW)/final.odb
+	@test -f $(ECO_FLOW)/final.def || { echo "eco-floorplan: no $(ECO_FLOW)/final.def; run make eco first"; exit 1; }
+	FLOORPLAN_DEF=$(ECO_FLOW)/final.def FLOORPLAN_RECORD=$(FLOW)/reports/floorplan_sizes.txt $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The four-state reset check and the latency bounds on the patched RTL, with
+# the copy's benches and cases.
+eco-xcheck: BENCH_DIR = $(ECO_SRC)/tb
+eco-xcheck: eco-source
+	@mkdir -p $(ECO_CHECKS)/xcheck
+	@if $(call xcheck_run,$(ECO_SRC),$(ECO_CHECKS)/xcheck/sim.log); then echo "eco-xcheck: passed"; \
+	else grep "XCHECK" $(ECO_CHECKS)/xcheck/sim.log | head -20; echo "eco-xcheck: FAILED, see $(ECO_CHECKS)/xcheck/sim.log"; exit 1; fi
+
+eco-latency: BENCH_DIR = $(ECO_SRC)/tb
+eco-latency: BENCH_CASES = +cases=$(ECO_SRC)/tests/cases
+eco-latency: eco-source
+	@mkdir -p $(ECO_CHECKS)/latency
+	@for name in $(LATENCY_CASES); do \
+	  if $(call latency_run,$(ECO_SRC),$$name,$(ECO_CHECKS)/latency/$$name.log); then \
+	    echo "eco-latency ($$name): $$(grep '^LATENCY PASS' $(ECO_CHECKS)/latency/$$name.log | sed 's/^LATENCY PASS //')"; \
+	  else grep -m 3 "LATENCY FAIL\|BENCH FAIL" $(ECO_CHECKS)/latency/$$name.log; echo "eco-latency: FAILED, see $(ECO_CHECKS)/latency/$$name.log"; exit 1; fi; \
+	done
+
+# The clock report and the cell shares of the ECO's layout.
+eco-clock-report: $(ECO_FLOW)/final.spef
+	@mkdir -p $(ECO_REPORTS)
+	@status=0; for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(ECO_FLOW)/final.def CLOCK_SPEF=$(ECO_FLOW)/final.spef \
+	    $(REPORT_SESSION) scripts/clock_report.tcl > $(ECO_REPORTS)/clock_$$corner.log 2>&1 || status=1; \
+	  $(report_lines) $(ECO_REPORTS)/clock_$$corner.log | tee $(ECO_REPORTS)/clock_$$corner.txt; \
+	done; exit $$status
+
+eco-cell-shares: $(ECO_FLOW)/final.odb
+	@mkdir -p $(ECO_REPORTS)
+	@SHARES_DEF=$(ECO_FLOW)/final.def $(REPORT_SESSION) scripts/cell_shares.tcl > $(ECO_REPORTS)/cell_shares.log 2>&1; status=$$?; \
+	$(report_lines) $(ECO_REPORTS)/cell_shares.log | tee $(ECO_REPORTS)/cell_shares.txt; exit $$status
+
+# The hand-off SDCs resolved and read back on the ECO's netlist and SPEF,
+# against the figures of the ECO's own sign-off run.
+eco-handoff-sdc: $(ECO_FLOW)/final.spef
+	@OPENROAD=$(OPENROAD) SLACK_TOLERANCE=$(SLACK_TOLERANCE) SIGNOFF_TIMING=runs/signoff_timing_eco.csv bash scripts/handoff_sdc.sh \
+	  $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef $(ECO)/handoff $(ECO)/handoff_check
+
+ECO_CHECK_TARGETS = eco-equivalence eco-scan eco-floorplan eco-xcheck eco-latency race race-bad eco-clock-report eco-cell-shares eco-handoff-sdc
+eco-checks: $(ECO_CHECK_TARGETS)
+
+# ECO FIGURES
+# Slack of the paths that the ECO touches, before and after, at each corner in
+# a session of its own, and the cells and nets that differ between the DEFs.
+eco-report: eco-timing
+	@mkdir -p $(ECO_REPORTS)
+	$(CHECK_PYTHON) scripts/eco_changes.py $(FLOW)/final.def $(ECO_FLOW)/final.def | tee $(ECO_REPORTS)/changes.txt
+
+eco_timing_files = $(foreach build,frozen eco,$(foreach corner,slow fast,$(ECO_REPORTS)/timing_$(build)_$(corner).txt))
+eco-timing: $(eco_timing_files)
+	@for file in $^; do echo "== $$(basename $$file .txt)"; cat $$file; done
+
+# Each session reads one netlist at one corner; make -j4 runs the four at once.
+$(ECO_REPORTS)/timing_%.txt: FORCE
+	@mkdir -p $(ECO_REPORTS)
+	@build=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	folder=$$( [ $$build = frozen ] && echo $(FLOW) || echo $(ECO_FLOW) ); \
+	TIMING_CORNER=$$corner TIMING_NETLIST=$$folder/final.v TIMING_SPEF=$$folder/final.spef TIMING_THREADS=$(CHECK_THREADS) \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/eco_timing.tcl > $(ECO_REPORTS)/timing_$*.log 2>&1 || { tail -20 $(ECO_REPORTS)/timing_$*.log; exit 1; }; \
+	$(report_lines) $(ECO_REPORTS)/timing_$*.log | sed -n '/slack at the/,$$p' > $@

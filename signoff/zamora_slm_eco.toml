@@ -1,0 +1,156 @@
+include = ["signoff/zamora_slm.limits.toml", "signoff/feed_$feed.toml"]
+design = "build/eco/src/design.json"
+
+# FEED POINTS
+[vars]
+feed = "40um"
+
+# REVISION 1.1 ECO
+# The design and bench are the patched copy that make eco-source writes, and the
+# layout is the ECO's edit of the release 1.0.1 database.
+[files]
+synth = "build/eco/synth/zamora_slm.v"
+def = "build/eco/flow/final.def"
+gds = "build/eco/flow/final.gds"
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.config_tx_loopback$_DFFE_PP_"]
+reason = "the new CONFIG flop joins the clock leaf of the CONFIG flops; the two gates that are made smaller keep their names and places, so they need no entry"
+
+# ECO TARGETS
+# Set from the ECO plan before the first ECO run (Zamora-SLM plan, Revision 1.1).
+[[goal]]
+figure = "cells_added"
+max = 15
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "cells_resized"
+max = 4
+
+[[goal]]
+figure = "cells_moved"
+max = 4
+
+[[goal]]
+figure = "nets_rerouted"
+max = 64
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# The kit's fakeram model merges every write into the word with an OR.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched by location after the first global placement, and the RTL only declares the chain ports and drives scan_out low"
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["s_re_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["sci_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = ["tmr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["m_rpt_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous core reset from outside, taken into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+reason = "asynchronous register-domain reset from outside, taken into a two-flop synchronizer on clk"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the register map is word-aligned, so the low two address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no register has a writable field above bit 23, so the top byte of a write and its strobe are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["sci_data[62]"]
+reason = "bit 62 of an SCI word is reserved and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "reads are always answered with OKAY, so both read response bits are always 0"
+
+# POWER
+[power]
+mode = "func"
+
