@@ -154,7 +154,7 @@ The fakeram Liberty has one generic power table for every size, so both SRAM row
 Clocks
 ------
 
-``clk`` enters on the west edge at the midline. The block's tree reaches its sinks, after the ``clk`` pin (clock reports in the hand-off; the layout of commit a72365a, rebuilt byte for byte since):
+``clk`` enters on the west edge at the midline. The block's tree reaches its sinks, after the ``clk`` pin (clock reports in the hand-off, on the SPEF extracted as sign-off extracts; the layout of commit a72365a, rebuilt byte for byte since):
 
 .. list-table::
    :header-rows: 1
@@ -163,11 +163,11 @@ Clocks
      - SS
      - FF
    * - registers on ``clk``, earliest to latest (mean)
-     - 293.5 to 319.7 ps (305.4)
-     - 185.9 to 206.5 ps (195.0)
+     - 297.7 to 324.9 ps (310.9)
+     - 190.8 to 213.8 ps (200.7)
    * - SRAM clock pins, latest
-     - 325.0 ps
-     - 209.6 ps
+     - 331.1 ps
+     - 216.1 ps
    * - mean-arrival reference of the port budgets, late and early
      - 309.9 and 270.6 ps
      - 200.6 and 175.8 ps
