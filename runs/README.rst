@@ -99,3 +99,23 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 judged (305,143 stock markers in 15 rules)
      - as above; final DEF and netlist identical to CI's
      - release.rst
+   * - release 1.0.1: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone (``release-1.0.1``); shift constraints timed in OpenSTA, hand-off SPEF as sign-off extracts
+     - f063d8a
+     - SIGNOFF PASS
+     - +14.5
+     - 0
+     - +7.0
+     - as above
+     - 0 judged
+     - as above; final DEF and netlist identical to release 1.0's
+     - release_1_0_1.rst, handoff_sdc.rst
+   * - revision 1.1 ECO on the release 1.0.1 database (``make eco``, ``eco-checks``); its whole sign-off not yet run
+     - 573f44a
+     - lock, design, bench, placement, frozen and goals pass
+     - +14.5
+     - 0
+     - +7.3 (own timing session)
+     - 33 nets rerouted, router 0 violations
+     - not run
+     - 10 cells added, 2 resized, 0 moved; equivalent to the patched RTL
+     - eco_rev_1_1.rst

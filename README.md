@@ -6,24 +6,33 @@ It has about 79,000 standard cells with four estimation lanes.
 
 ![Layout of zamora_slm](runs/zamora_slm.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 07ce9cd.
-`make signoff` from a fresh clone of it, with an empty build folder, rebuilt the layout byte for byte as CI does and passed every own check. The sign-off command refuses `--record` beside `--release`, so its step ran again alone on the same build with the release bars and gave **SIGNOFF PASS** (run `release-1.0`, runs/release.rst).
+Release 1.0.1 is commit f063d8a.
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it, with an empty build folder, rebuilt the layout byte for byte as release 1.0 did, passed every own check and the hand-off read-back, and gave **SIGNOFF PASS** (run `release-1.0.1`, runs/release_1_0_1.rst).
 The block is signed off against every target below, and nothing is open in signoff/pending.
+On later commits the same run is `make signoff-1.0.1`, since `make signoff` now signs off the revision 1.1 ECO.
+
+Against release 1.0 (commit 07ce9cd), release 1.0.1 changes no RTL and no layout (the final DEF and netlist have the same MD5s):
+
+- The shift-mode constraints hold `scan_en` on the scan flops' `SE` pins and leave the clock gates' enables free, so OpenSTA times every register, gate and port in shift mode. Under the release 1.0 shift SDC it left 14,521 endpoints untimed (doc/constraints.rst, section Modes; runs/handoff_sdc.rst).
+- The hand-off SPEF is extracted from the final DEF as sign-off extracts, so the hand-off's parasitics equal sign-off's.
+- The hand-off read-back compares, per mode and corner, the untimed endpoints and the worst setup and hold slack with sign-off's figures, and refuses the release 1.0 shift SDC.
+- The SRAM power is stated correctly: of 273.6 mW, 102.0 mW is the SRAMs' stated power and 137.4 mW what the fakeram Liberty gives them (doc/integration.rst, section Power).
 
 ## Targets and results
 
-Every figure comes from run `release-1.0` on commit 07ce9cd: the sign-off command's report or an own check that `make signoff` ran in the same build.
+Every figure comes from run `release-1.0.1` on commit f063d8a: the sign-off command's report or an own check that `make signoff` ran in the same build.
 Figures on SRAM paths, and the power and drop figures, rest on the fakeram views (typical-only timing, stated power) and are estimates.
+The clock report now reads the SPEF extracted as sign-off extracts, so its figures are some 6 ps above release 1.0's, which read the router's extraction.
 
-| Target | Specification | Measured (run `release-1.0`) | Status |
+| Target | Specification | Measured (run `release-1.0.1`) | Status |
 | --- | --- | --- | --- |
 | core clock | 709 ps (1.41 GHz), SS, 25 ps setup and 8 ps hold uncertainty | setup +14.5 ps at SS; hold +7.0 ps at FF (sign-off slack) | met |
 | divided and forwarded clock | 1,418 ps (705 MHz) | timed in both modes with no exception between the clocks (sign-off slack) | met |
-| scan shift | 100 MHz, 16 chains, every clock gate scan-controlled | setup +352 ps at SS; 16 chains of 1,188 to 1,189 flops, all 19,016 flops shifted (`make scan-sim`) | met |
-| clock skew over flops and SRAM clock pins | 60 ps | 31.4 ps at SS, 23.7 ps at FF (`make clock-report`) | met |
-| insertion delay | 380 ps, 450 ps on the divided clock | 325.0 ps and 309.6 ps at SS (`make clock-report`) | met |
+| scan shift | 100 MHz, 16 chains, every clock gate scan-controlled | setup +352 ps at SS, every endpoint timed in OpenSTA too (`make handoff`); 16 chains of 1,188 to 1,189 flops, all 19,016 flops shifted (`make scan-sim`) | met |
+| clock skew over flops and SRAM clock pins | 60 ps | 33.4 ps at SS, 25.3 ps at FF (`make clock-report`) | met |
+| insertion delay | 380 ps, 450 ps on the divided clock | 331.1 ps and 316.1 ps at SS (`make clock-report`) | met |
 | hold buffers | under 7% of cell area | 0.85% (`make cell-shares`) | met |
 | SLVT cells | at most 35% | 15.5% of cells (`make cell-shares`) | met |
 | static IR drop | 3% per rail at SS, feed every 40 um per rail | VDD 1.13% (7.09 mV), VSS 1.69% (10.7 mV) (sign-off ir) | met |
@@ -38,14 +47,20 @@ Figures on SRAM paths, and the power and drop figures, rest on the fakeram views
 | size | about 82,000 cells, 35 macros | 79,075 cells after synthesis at 4 lanes (90,620 placed), 35 macros | met |
 | DRC and LVS | no class beyond a stock block's | DRC 0 judged (the deck samples 157 of 782 windows); LVS 0 shorts and 0 opens, SRAMs as black boxes | met |
 
-Closed: every target above, the hand-off views (runs/release.rst), and equivalence of the routed netlist with the RTL.
-runs/signoff.csv holds the figures of a whole run with `--record` on the same build (run `record-1.0`), which equal `release-1.0`'s.
-Open: nothing in signoff/pending. What was not checked is listed in runs/release.rst and in the integration notes (doc/integration.rst): SRAM layouts in DRC and LVS, capture-mode timing, fault coverage (no ATPG) and dynamic drop.
-Two further DRC draws of 157 windows each on the same build (seeds 2 and 3) were also clean (runs/release.rst).
+Closed: every target above, the hand-off views and their read-back (runs/release_1_0_1.rst), and equivalence of the routed netlist with the RTL.
+runs/signoff.csv holds the figures of a whole run with `--record` on the same layout (run `record-1.0.1`), which equal `release-1.0.1`'s.
+Open: nothing in signoff/pending. What was not checked is listed in runs/release_1_0_1.rst and in the integration notes (doc/integration.rst): SRAM layouts in DRC and LVS, capture-mode timing, fault coverage (no ATPG) and dynamic drop.
 With the chip's feed points every 20 um per rail the drop falls to 0.71% and 0.65% (run `grid_feed20`, commit a6aa35d, runs/closure_pass.rst).
-CI (`make ci`) took 649 s in a fresh clone on commit a6aa35d (runs/closure_pass.rst); the latency bench added since takes seconds.
+CI (`make ci`) took 1,514 s in a fresh clone of commit 4cd8ae2 with an empty HOME; f063d8a changes only the hand-off recipe, which CI does not run.
 
 The RTL is frozen at commit cea9970.
+
+## Revision 1.1 (in progress)
+
+Revision 1.1 adds `CONFIG.tx_loopback` for the modem's RF loopback test and reads `ID` 0x5A53_4C02 (doc/interface.rst, section Transmit loopback; doc/plan.rst, section Revision 1.1: RF loopback).
+It is made as a functional ECO on the release 1.0.1 database: eco/rev_1_1.patch changes a copy of the sources, `flow/eco.tcl` edits the routed database, and signoff/zamora_slm_eco.toml signs it off with the same limits, a `[frozen]` table and the plan's targets.
+The ECO is built and its own checks pass (runs/eco_rev_1_1.rst): 10 cells added, 2 resized, none moved or removed, 33 nets rerouted, the netlist equivalent to the patched RTL, worst slack unchanged.
+Its whole sign-off has not been run yet, so revision 1.1 is not released.
 
 ## Building
 
@@ -59,8 +74,10 @@ The test command, which CI runs, is `make ci`.
 | `make views` | LEF and Liberty views of the routed block |
 | `make handoff` | the hand-off views from one routed database in build/handoff: GDS, LEF, Liberty at SS and FF, netlist, SPEF, one self-standing SDC per mode and corner, and the clock report of both corners (runs/handoff_sdc.rst) |
 | `make cases` | regenerates the test cases from the reference model |
-| `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; the latency bounds; equivalence of the routed netlist with the RTL) |
-| `make signoff` | the whole sign-off and every own check |
+| `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; the latency bounds; equivalence of the routed netlist with the RTL; for revision 1.1 the bench on the patched copy, the ECO through routing and its equivalence, and the start and write order) |
+| `make signoff` | rebuilds the frozen database, applies the revision 1.1 ECO, runs its own checks and its sign-off |
+| `make signoff-1.0.1` | the whole sign-off of the frozen database and every own check, as release 1.0.1 |
+| `make eco`, `make eco-checks`, `make eco-report` | the revision 1.1 ECO on the routed database, its own checks, and its changes and slack against the frozen database |
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools that tools/README.rst lists with their versions (synthesis, layout, simulation and equivalence).
 Open tools (OpenROAD, Yosys with read_slang, Verilator, KLayout) serve pictures, the GDS merge and our own reports.
@@ -80,3 +97,4 @@ Open tools (OpenROAD, Yosys with read_slang, Verilator, KLayout) serve pictures,
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `doc/` | the specification (plan.rst, interface.rst), constraints, integration notes and the design review |
 | `runs/` | the table of runs, their records and the layout picture |
+| `eco/` | the revision 1.1 patch of the sources |
