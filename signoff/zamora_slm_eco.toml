@@ -154,3 +154,24 @@ reason = "reads are always answered with OKAY, so both read response bits are al
 [power]
 mode = "func"
 
+# FAULTS
+# Planted in the patched copy under build/eco/src, whose RTL the benches read.
+# The frozen configuration's faults patch rtl/, which these benches do not read.
+[[fault]]
+patch = "eco/faults/loopback_ignored.patch"
+fails = "bench"
+
+# The cases of either reset with the field set, and of writes racing slot
+# starts, exceed the bench's twelve runs; make race runs them, in a wrapper
+# that also checks the order of start and write. The -o keeps make from
+# copying the sources again over the planted fault.
+[[fault]]
+patch = "eco/faults/loopback_no_reset.patch"
+command = "make -o build/eco/src/patches.md5 race"
+says = "case loopback_resets"
+
+[[fault]]
+name = "loopback_late_sample"
+build = "patch -p1 -d build/eco/src -i tests/faults/loopback_late_sample.patch"
+command = "make -o build/eco/src/patches.md5 race"
+says = "against the start and write order"
