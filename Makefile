@@ -5,6 +5,19 @@ FLOW = $(BUILD)/flow
 SUMS = $(FLOW)/sums
 VIEWS = $(BUILD)/views
 
+# The revision 1.1 ECO's folders.
+ECO = $(BUILD)/eco
+ECO_SRC = $(ECO)/src
+ECO_SYNTH = $(ECO)/synth
+ECO_FLOW = $(ECO)/flow
+ECO_SUMS = $(ECO)/sums
+ECO_CHECKS = $(ECO)/checks
+ECO_REPORTS = $(ECO)/reports
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED = rtl model tb tests design.json
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
+
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SDC ?= constraints/func.sdc
 N_LANES ?=
@@ -21,7 +34,7 @@ export SDC_FILE = $(SDC)
 export RTL_FILES = $(RTL)
 export NETLIST
 
-.PHONY: flow synth floorplan place cts route final extract ir-estimate feed-points views handoff check-lef-bad check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: flow synth floorplan place cts route final extract ir-estimate feed-points views handoff handoff-1.0.1 check-lef-bad check-floorplan check-floorplan-bad picture clean FORCE
 .SECONDARY:
 
 flow: final views check-floorplan
@@ -134,26 +147,43 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 
 # HAND-OFF
 # The views that chip integration takes, gathered in one folder from one routed
-# database. Its sums are taken first and checked last, so that a flow run in
-# between fails the hand-off, and final.odb and final.spef are never remade from
-# here: with final.odb marked old, make would extract the SPEF again.
+# database: make handoff takes release 1.1's, from the ECO's database, and make
+# handoff-1.0.1 release 1.0.1's, from the frozen one. The database's sums are
+# taken first and checked last, so that a flow run in between fails the
+# hand-off. The ECO's database is brought up to date before its sums are taken.
+# The frozen one is marked old in the sub-makes, so that its final.odb and
+# final.spef are never remade from here (with final.odb alone marked old, make
+# would extract the SPEF again); marking the ECO's database old instead makes
+# make remake the frozen stages below it. The read-back compares with the
+# figures of the same database's sign-off run.
+# $(1) database folder, $(2) views target, $(3) views folder, $(4) clock report
+# target, $(5) its folder, $(6) hand-off folder, $(7) read-back folder,
+# $(8) sign-off figures, $(9) make options of the sub-makes.
+handoff_database = $(addprefix $(1)/final.,odb def v spef gds)
+define handoff_recipe
+	@for file in $(call handoff_database,$(1)); do test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
+	@rm -rf $(6) && mkdir -p $(6)
+	@md5sum $(call handoff_database,$(1)) > $(6)/database.md5
+	@$(MAKE) --no-print-directory $(9) $(2)
+	cp $(1)/final.gds $(6)/$(DESIGN).gds
+	cp $(1)/final.v $(6)/$(DESIGN).v
+	cp $(1)/final.spef $(6)/$(DESIGN).spef
+	cp $(3)/$(DESIGN).lef $(3)/$(DESIGN)_slow.lib $(3)/$(DESIGN)_fast.lib $(6)/
+	@$(MAKE) --no-print-directory $(9) HANDOFF=$(6) HANDOFF_CHECK=$(7) SIGNOFF_TIMING=$(8) handoff-sdc $(4)
+	cp $(5)/clock_slow.txt $(6)/$(DESIGN)_clock_slow.txt
+	cp $(5)/clock_fast.txt $(6)/$(DESIGN)_clock_fast.txt
+	tclsh scripts/check_lef.tcl $(6)/$(DESIGN).lef
+	@md5sum --check --quiet $(6)/database.md5 || { echo "handoff: the routed database changed during the hand-off"; exit 1; }
+	@ls $(6)
+endef
+
 HANDOFF = $(BUILD)/handoff
-HANDOFF_DATABASE = $(addprefix $(FLOW)/final.,odb def v spef gds)
-handoff:
-	@for file in $(HANDOFF_DATABASE); do test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	@md5sum $(HANDOFF_DATABASE) > $(HANDOFF)/database.md5
-	@$(MAKE) --no-print-directory -o $(FLOW)/final.odb -o $(FLOW)/final.spef views
-	cp $(FLOW)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(FLOW)/final.v $(HANDOFF)/$(DESIGN).v
-	cp $(FLOW)/final.spef $(HANDOFF)/$(DESIGN).spef
-	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(HANDOFF)/
-	@$(MAKE) --no-print-directory -o $(FLOW)/final.odb -o $(FLOW)/final.spef handoff-sdc clock-report
-	cp $(REPORTS)/clock_slow.txt $(HANDOFF)/$(DESIGN)_clock_slow.txt
-	cp $(REPORTS)/clock_fast.txt $(HANDOFF)/$(DESIGN)_clock_fast.txt
-	tclsh scripts/check_lef.tcl $(HANDOFF)/$(DESIGN).lef
-	@md5sum --check --quiet $(HANDOFF)/database.md5 || { echo "handoff: the routed database changed during the hand-off"; exit 1; }
-	@ls $(HANDOFF)
+HANDOFF_1_0_1 = $(BUILD)/handoff_1.0.1
+handoff: eco
+	$(call handoff_recipe,$(ECO_FLOW),eco-views,$(ECO)/views,eco-clock-report,$(ECO_REPORTS),$(HANDOFF),$(HANDOFF_CHECK),runs/signoff_timing_eco.csv,)
+
+handoff-1.0.1:
+	$(call handoff_recipe,$(FLOW),views,$(VIEWS),clock-report,$(REPORTS),$(HANDOFF_1_0_1),$(HANDOFF_CHECK)_1.0.1,runs/signoff_timing.csv,-o $(FLOW)/final.odb -o $(FLOW)/final.spef)
 
 # The LEF check must refuse an abstract whose outline grew by a site and whose
 # clk pin left the west edge: this copy has both, and the target fails if the
@@ -185,10 +215,11 @@ check-floorplan-bad: $(FLOW)/place.odb
 	else grep FAIL $(FLOW)/check/broken.log; echo "check-floorplan-bad: the broken DEF was refused"; fi
 
 # PICTURE
+# The picture in runs/ is of release 1.1's layout, the ECO's database.
 picture: runs/$(DESIGN).png
-runs/$(DESIGN).png: $(FLOW)/final.odb flow/picture.tcl
+runs/$(DESIGN).png: $(ECO_FLOW)/final.odb flow/picture.tcl
 	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(ECO_FLOW) PICTURE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW) $(VIEWS)
@@ -237,10 +268,11 @@ ci-eco-function: eco-source
 
 # make signoff rebuilds the frozen database, applies the ECO and signs off the
 # result; make signoff-1.0.1 signs off the frozen database as release 1.0.1.
-signoff: flow eco eco-checks
+signoff: flow eco eco-checks picture
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-1.0.1: flow picture clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad latency latency-bad equivalence equivalence-bad handoff handoff-sdc-bad check-lef-bad
+signoff-1.0.1: flow clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad latency latency-bad equivalence equivalence-bad handoff-1.0.1
+	@$(MAKE) --no-print-directory HANDOFF=$(HANDOFF_1_0_1) HANDOFF_CHECK=$(HANDOFF_CHECK)_1.0.1 handoff-sdc-bad check-lef-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: cases ci ci-parts ci-early ci-function ci-layout ci-eco-function signoff signoff-1.0.1 handoff
@@ -252,19 +284,8 @@ include scripts/reports.mk
 # The frozen database stays as make builds it. The ECO patches a copy of the
 # sources, synthesizes that copy for comparison and equivalence, and edits the
 # routed database in place of a new layout run.
-ECO = $(BUILD)/eco
-ECO_SRC = $(ECO)/src
-ECO_SYNTH = $(ECO)/synth
-ECO_FLOW = $(ECO)/flow
-ECO_SUMS = $(ECO)/sums
-ECO_CHECKS = $(ECO)/checks
-ECO_REPORTS = $(ECO)/reports
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIED = rtl model tb tests design.json
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_NETLIST = $(ECO_SYNTH)/$(DESIGN).v
 
-.PHONY: eco eco-source eco-synth eco-equivalence eco-scan eco-floorplan eco-report eco-timing eco-xcheck eco-latency eco-clock-report eco-cell-shares eco-handoff-sdc eco-checks
+.PHONY: eco eco-source eco-synth eco-equivalence eco-scan eco-floorplan eco-report eco-timing eco-xcheck eco-latency eco-clock-report eco-cell-shares eco-views eco-checks
 
 # The ECO keeps sums of its own, so that it never asks make to rebuild the frozen stages.
 eco_sum = $(ECO_SUMS)$(abspath $(1)).sum
@@ -326,6 +347,17 @@ $(ECO_FLOW)/final.spef: $(ECO_FLOW)/final.odb $(call eco_sums,flow/extract.tcl)
 	  { tail -20 $(ECO_FLOW)/logs/extract.log; echo "eco extract: failed, see $(ECO_FLOW)/logs/extract.log"; exit 1; }; \
 	echo "eco extract: $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/logs/extract.time
 
+# The hand-off's abstract and timing views of the ECO's database, each corner
+# in a session of its own, as for the frozen database.
+eco-views: $(ECO)/views/$(DESIGN).lef $(ECO)/views/$(DESIGN)_slow.lib $(ECO)/views/$(DESIGN)_fast.lib
+$(call eco_sum,$(ECO_FLOW)/final.odb): $(ECO_FLOW)/final.odb
+$(call eco_sum,$(ECO_FLOW)/final.spef): $(ECO_FLOW)/final.spef
+$(ECO)/views/$(DESIGN)_%.lib: $(call eco_sums,$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.spef $(common) flow/views.tcl) $(SUMS)/settings.views.sum
+	@mkdir -p $(ECO)/views $(ECO_FLOW)/logs
+	@FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=$* VIEW_DIR=$(ECO)/views $(LAYOUT) flow/views.tcl > $(ECO_FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/views_$*.log; exit 1; }
+	@echo "eco-views: $@"
+$(ECO)/views/$(DESIGN).lef: $(ECO)/views/$(DESIGN)_slow.lib
+
 # ECO CHECKS
 # Equivalence of the ECO's netlist with the patched RTL, hinted by the
 # resynthesis, and the scan shift and floorplan checks on the ECO's layout.
@@ -377,13 +409,9 @@ eco-cell-shares: $(ECO_FLOW)/final.odb
 	@SHARES_DEF=$(ECO_FLOW)/final.def $(REPORT_SESSION) scripts/cell_shares.tcl > $(ECO_REPORTS)/cell_shares.log 2>&1; status=$$?; \
 	$(report_lines) $(ECO_REPORTS)/cell_shares.log | tee $(ECO_REPORTS)/cell_shares.txt; exit $$status
 
-# The hand-off SDCs resolved and read back on the ECO's netlist and SPEF,
-# against the figures of the ECO's own sign-off run.
-eco-handoff-sdc: $(ECO_FLOW)/final.spef
-	@OPENROAD=$(OPENROAD) SLACK_TOLERANCE=$(SLACK_TOLERANCE) SIGNOFF_TIMING=runs/signoff_timing_eco.csv bash scripts/handoff_sdc.sh \
-	  $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef $(ECO)/handoff $(ECO)/handoff_check
-
-ECO_CHECK_TARGETS = eco-equivalence eco-scan eco-floorplan eco-xcheck eco-latency race race-bad eco-clock-report eco-cell-shares eco-handoff-sdc
+# The hand-off from the ECO's database (make handoff) carries the clock report
+# and the read-back of its SDCs; the refusal targets run on that hand-off.
+ECO_CHECK_TARGETS = eco-equivalence eco-scan eco-floorplan eco-xcheck eco-latency race race-bad eco-cell-shares handoff handoff-sdc-bad check-lef-bad
 eco-checks: $(ECO_CHECK_TARGETS)
 
 # ECO FIGURES

@@ -72,10 +72,12 @@ The test command, which CI runs, is `make ci`.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow, stage by stage; each stage is redone when the content of its inputs changes |
 | `make flow` | all stages, the hand-off views and the floorplan check |
 | `make views` | LEF and Liberty views of the routed block |
-| `make handoff` | the hand-off views from one routed database in build/handoff: GDS, LEF, Liberty at SS and FF, netlist, SPEF, one self-standing SDC per mode and corner, and the clock report of both corners (runs/handoff_sdc.rst) |
+| `make handoff` | the hand-off views of release 1.1, from the ECO's routed database, in build/handoff: GDS, LEF, Liberty at SS and FF, netlist, SPEF, one self-standing SDC per mode and corner read back against the ECO's sign-off figures, and the clock report of both corners (runs/handoff_sdc.rst) |
+| `make handoff-1.0.1` | the same from the frozen database, as release 1.0.1, in build/handoff_1.0.1 |
+| `make picture` | the layout picture in runs/, of the ECO's database |
 | `make cases` | regenerates the test cases from the reference model |
 | `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; the latency bounds; equivalence of the routed netlist with the RTL; for revision 1.1 the bench on the patched copy, the ECO through routing and its equivalence, and the start and write order) |
-| `make signoff` | rebuilds the frozen database, applies the revision 1.1 ECO, runs its own checks and its sign-off |
+| `make signoff` | rebuilds the frozen database, applies the revision 1.1 ECO, runs its own checks, the hand-off and its sign-off |
 | `make signoff-1.0.1` | the whole sign-off of the frozen database and every own check, as release 1.0.1 |
 | `make eco`, `make eco-checks`, `make eco-report` | the revision 1.1 ECO on the routed database, its own checks, and its changes and slack against the frozen database |
 
