@@ -2,8 +2,17 @@ Integration notes
 =================
 
 Zamora-SLM is delivered as one flat hard block, ``zamora_slm``, for each of the modem's two sidelink carriers.
-These notes give what the chip needs to place, power, clock and time it.
+These notes give what the chip needs to place, power, clock and time it, for release 1.1: revision 1.1 of the RTL, as a functional ECO on the routed database of release 1.0.1.
 Figures marked as estimates rest on the fakeram abstracts and their typical-only timing.
+
+Release 1.1 against release 1.0.1
+---------------------------------
+
+- Registers: ``CONFIG`` gets ``tx_loopback`` at bit 16, read-write, reset 0 by the register-domain reset; while it is 1 a slot whose tag the transmit mask marks is processed and reported like any other (Zamora-SLM interface, section Transmit loopback). ``ID`` reads 0x5A53_4C02. Nothing else changes at the ports or registers.
+- Compatibility: in release 1.0.1 bit 16 of ``CONFIG`` is reserved and ignored. Software written for it that writes ``CONFIG`` with bit 16 set and ``s_axil_wstrb[2]`` high turns the skip check off on release 1.1, and its transmit slots are then reported. The interface asks for 0 in reserved bits; software that cannot be sure of that should tell the revisions apart by ``ID``.
+- Layout: the outline, the pins, the grid, the abstract and the clock tree are those of release 1.0.1. The ECO added 10 cells, resized 2 in place and moved none; 33 nets were rerouted (runs, Revision 1.1 ECO). The new ``CONFIG`` flop joins scan chain 14, so 19,017 flops are on the chains.
+- Timing: the worst functional setup is unchanged at +14.5 ps at SS; the worst hold at FF reads +6.9 ps against +7.0 in release 1.0.1, on the same timer input. The figures in these notes are the ECO's, from its sign-off run and its hand-off.
+- Views: ``make handoff`` now gives release 1.1's views from the ECO's database; ``make handoff-1.0.1`` gives release 1.0.1's from the frozen one.
 
 Views
 -----
@@ -30,7 +39,7 @@ Views
 
 The Liberty views carry setup and hold arcs from ``clk`` (and from ``axil_clk`` for the AXI4-Lite inputs) to each input, clock-to-output arcs to each output, and the forwarded ``axil_clk`` as a clock output of ``clk``.
 Their arcs count from the ``clk`` pin, with the block's clock tree inside them; the SDCs instead count the core budgets from the mean arrival at the registers.
-The two meet at the figures below: at SS the reference register is clocked 309.9 ps late and 270.6 ps early after the pin, at FF 200.6 and 175.8 ps.
+The two meet at the figures below: at SS the reference register is clocked 310.2 ps late and 270.3 ps early after the pin, at FF 200.7 and 175.7 ps (309.9, 270.6, 200.6 and 175.8 ps in release 1.0.1, where the helper chose other registers).
 SRAM paths in both views are estimates: the fakeram macros have typical timing only, derated by 10% either way.
 
 The SDCs give the reference as numbers because the sign-off helper chose a different register at each corner.
@@ -133,7 +142,7 @@ The chip's grid must land on them at points every 40 um along each rail, the VSS
 Both are static, at SS, on 0.63 V, with the power below (estimates: fakeram abstracts).
 The block's own drop takes at most 1.7% of the 3% budget; the chip's drop down to the feed points comes on top and must fit in the rest.
 
-The power is sign-off's, at SS on the workload case, from the per-instance report of run ``release-1.0``:
+The power is sign-off's, at SS on the workload case, from the per-instance report of run ``release-1.0``; the ECO's sign-off run (``eco_full``) gives the same total, 273.6 mW, and the same 239.4 mW for the SRAMs:
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +163,7 @@ The fakeram Liberty has one generic power table for every size, so both SRAM row
 Clocks
 ------
 
-``clk`` enters on the west edge at the midline. The block's tree reaches its sinks, after the ``clk`` pin (clock reports in the hand-off, on the SPEF extracted as sign-off extracts; the layout of commit a72365a, rebuilt byte for byte since):
+``clk`` enters on the west edge at the midline. The block's tree reaches its sinks, after the ``clk`` pin (clock reports in the hand-off, on the SPEF extracted as sign-off extracts; the ECO's layout, whose tree is release 1.0.1's with the new ``CONFIG`` flop on a leaf of the divided clock):
 
 .. list-table::
    :header-rows: 1
@@ -169,14 +178,14 @@ Clocks
      - 331.1 ps
      - 216.1 ps
    * - mean-arrival reference of the port budgets, late and early
-     - 309.9 and 270.6 ps
-     - 200.6 and 175.8 ps
+     - 310.2 and 270.3 ps
+     - 200.7 and 175.7 ps
 
 Clock requirement on the neighbours.
 The port budgets of the core-clock interfaces (RE stream, SCI, timer, reports) count from the block's mean register arrival, not from the ``clk`` pin, at each corner.
 The chip's tree must therefore clock the neighbouring registers of these interfaces at that arrival: about 310 ps after the block's ``clk`` pin at SS and 201 ps at FF.
 The budget itself is the neighbour's share: an input must be stable from 0 ps to the budget after that arrival, and an output is sampled no later than the budget before the next one.
-Where the neighbour uses its whole budget, the tolerance on its clock is the block's margin beyond the budget: the worst port slack of each interface, in ps, from the hand-off read-back (runs, hand-off SDC read-back). For inputs a late neighbour spends the setup slack and an early one the hold slack; for outputs the other way round.
+Where the neighbour uses its whole budget, the tolerance on its clock is the block's margin beyond the budget: the worst port slack of each interface, in ps, from the hand-off read-back of release 1.1 (runs, hand-off SDC read-back). For inputs a late neighbour spends the setup slack and an early one the hold slack; for outputs the other way round.
 
 .. list-table::
    :header-rows: 1
@@ -187,27 +196,27 @@ Where the neighbour uses its whole budget, the tolerance on its clock is the blo
      - Neighbour may be early by (hold, SS / FF)
    * - RE stream in
      - 320 ps
-     - 82 / 192
-     - 41 / 12
+     - 81 / 192
+     - 40 / 12
    * - SCI in
      - 280 ps
-     - 98 / 224
+     - 97 / 224
      - 50 / 25
    * - timer in
      - 355 ps
-     - 70 / 184
+     - 69 / 184
      - 32 / 7
    * - reports in (``m_rpt_tready``)
      - 285 ps
      - 97 / 226
-     - 81 / 32
+     - 81 / 31
    * - RE, SCI, reports out
      - 320, 280, 285 ps
      - 103 / 48 (hold; reports out the smallest)
      - 145 / 247 (setup; SCI out at SS and RE out at FF the smallest)
 
 At FF the timer inputs leave 7 ps and the RE stream 12 ps: the chip's skew between those neighbours and the block's mean arrival must stay inside that, or the neighbour must add delay on its outputs.
-The block keeps its own registers on these ports within 5% of the period (35.5 ps) of its mean arrival, a bound of the sign-off clocks check; they lay within 9.5 ps on run ``release-1.0`` (runs, Release 1.0).
+The block keeps its own registers on these ports within 5% of the period (35.5 ps) of its mean arrival, a bound of the sign-off clocks check; they lay within 9.5 ps on run ``release-1.0`` (runs, Release 1.0) and on the ECO's run ``eco_full``.
 
 ``axil_clk``.
 It is forwarded from the block's divided clock on the east edge, a pulse of one ``clk`` high phase every second ``clk`` cycle: high for 354.5 ps in every 1,418 ps (25% duty), rising with every second ``clk`` rise.
@@ -249,7 +258,7 @@ Test
    * - chains
      - 16, ``scan_in[i]`` to ``scan_out[i]``, stitched by location after the first global placement
    * - length
-     - 1,188 or 1,189 flops; all 19,016 flops are on a chain (floorplan and scan check, ``make check-floorplan``)
+     - 1,188 or 1,189 flops; all 19,017 flops are on a chain (floorplan and scan check of the ECO's layout, ``make eco-floorplan``; 19,016 in release 1.0.1)
    * - inversion
      - the scan flop (SDFHx1) has only an inverting output, so each stage inverts; a chain inverts when its length is odd
    * - shift
@@ -259,7 +268,7 @@ Test
    * - SRAMs
      - outside the chains; every SRAM input comes from a chain flop and every output goes to one
 
-``make scan-sim`` shifts patterns through every chain of the routed netlist and checks length and inversion.
+``make eco-scan`` shifts patterns through every chain of the ECO's routed netlist and checks length and inversion (``make scan-sim`` does so on release 1.0.1's).
 The shift-mode port budgets are derived in the note Zamora-SLM constraints.
 
 What was not checked

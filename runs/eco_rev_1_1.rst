@@ -176,4 +176,35 @@ What failed on the way
 - The testbench first reached inside the design for the start and write order, which the netlist runs of sign-off cannot follow; that check moved to its own wrapper bench (``make race``), and the main bench leaves bit 7 of those beats to it.
 - The frozen check first listed the two remade cells under ``except``, which sign-off refused as names that match no change.
 
-Not yet run on the ECO: the whole sign-off of ``signoff/zamora_slm_eco.toml``; so far its ``lock``, ``design``, ``bench``, ``placement`` and ``frozen`` checks and the goals on their figures passed (runs ``eco_partial``, ``eco_frozen``).
+Sign-off
+--------
+
+The whole sign-off of ``signoff/zamora_slm_eco.toml`` ran on the same build with ``--record`` (run ``eco_full``, 8 jobs, 57 min): **SIGNOFF PASS**, 29 passed; antenna, rebuilt and levels not applicable, and faults not applicable since the configuration had no ``[[fault]]`` yet.
+It wrote the ECO's figures to runs/signoff.csv under ``zamora_slm_eco``; the frozen rows stayed as they were.
+Its goals items read: cells_added 10 (at most 15), cells_removed 0 (at most 2), cells_resized 2 (at most 4), cells_moved 0 (at most 4), nets_rerouted 33 (at most 64), with die area 76,168 um2 and report latency 21,241 cycles under the locked limits.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 684 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  gatesim      24 of 24 items passed, 1669 s
+   PASS  rtl          7 of 7 items passed, 2202 s
+   PASS  mutants      2 of 2 items passed, 3071 s
+   PASS  drc          3 of 3 items passed, 3107 s
+   figures: bench_cycles=51694 bench_report_latency_cycles=21241 synth_cells=79259 die_area_um2=76168 core_area_um2=74957 cell_area_um2=14137 wire_length_um=7.3185e+05 power_mw=273.56 period_ns=0.709 setup_slack_ns=0.014499 hold_slack_ns=0.006853 timed_endpoints=81930 exceptions=7 excepted_endpoints=8 max_delays_ns=0.709
+   SIGNOFF PASS zamora_slm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Against the frozen database's run ``record-1.0.1``: worst setup +14.5 ps at SS unchanged; worst hold at FF +6.85 ps against +6.95, on the same ``tmr_tx_mask[6]`` input; 4 more timed endpoints (the new flop's); cell area +1.2 um2; wire length +96 um; power unchanged at 273.56 mW (an estimate).
+``synth_cells`` is the resynthesis of the patched RTL (79,259 against 79,075), which ``files.synth`` names; the layout holds the frozen cells and the ECO's ten.
+
+The mutants check drew the same 50 mutants as on the frozen RTL, since the draw follows each expression's text, and none of them falls in the new logic; the same five survive (two in the clock-gate enables, three in control counters and handshakes), none in the revision's logic.
+The faults of the ECO's configuration were judged in a run of their own (``eco_faults``, ``--only faults``): 3 of 3 caught.
+
+.. code-block:: text
+
+   loopback_ignored      caught by bench:run/case=tx_loopback: BENCH FAIL report beat 1 mismatch (case tx_loopback, op 97, cycle 2922, last mark 5)
+   loopback_no_reset     the command exited with 2 and printed 'case loopback_resets'
+   loopback_late_sample  the command exited with 2 and printed 'against the start and write order'
+
+The bench takes twelve runs at most, and release 1.0's eleven cases and ``tx_loopback`` fill them; the cases ``loopback_resets`` and ``start_write`` therefore run only in ``make race``, on the RTL, and not in sign-off's bench or its gate-level runs.
+A register reset that leaves ``tx_loopback`` set passes sign-off's bench and is caught only by ``make race`` (``BENCH FAIL read of 04 ... returned 0001331b, expected 0000331b``); the netlist's equivalence with the patched RTL carries that test to the layout.

@@ -14,3 +14,18 @@ zamora_slm,setup_slack_ns,0.014499
 zamora_slm,synth_cells,79075
 zamora_slm,timed_endpoints,81926
 zamora_slm,wire_length_um,731750
+zamora_slm_eco,bench_cycles,51694
+zamora_slm_eco,bench_report_latency_cycles,21241
+zamora_slm_eco,cell_area_um2,14137.1
+zamora_slm_eco,core_area_um2,74956.5
+zamora_slm_eco,die_area_um2,76168.3
+zamora_slm_eco,excepted_endpoints,8
+zamora_slm_eco,exceptions,7
+zamora_slm_eco,hold_slack_ns,0.006853
+zamora_slm_eco,max_delays_ns,0.709
+zamora_slm_eco,period_ns,0.709
+zamora_slm_eco,power_mw,273.562
+zamora_slm_eco,setup_slack_ns,0.014499
+zamora_slm_eco,synth_cells,79259
+zamora_slm_eco,timed_endpoints,81930
+zamora_slm_eco,wire_length_um,731846
