@@ -272,7 +272,7 @@ signoff: flow eco eco-checks picture
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-1.0.1: flow clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad latency latency-bad equivalence equivalence-bad handoff-1.0.1
-	@$(MAKE) --no-print-directory HANDOFF=$(HANDOFF_1_0_1) HANDOFF_CHECK=$(HANDOFF_CHECK)_1.0.1 handoff-sdc-bad check-lef-bad
+	@$(MAKE) --no-print-directory HANDOFF=$(HANDOFF_1_0_1) HANDOFF_CHECK=$(HANDOFF_CHECK)_1.0.1 SIGNOFF_TIMING=runs/signoff_timing.csv handoff-sdc-bad check-lef-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: cases ci ci-parts ci-early ci-function ci-layout ci-eco-function signoff signoff-1.0.1 handoff

@@ -62,7 +62,9 @@ cell-shares-bad: $(FLOW)/final.odb
 # under the sign-off SDCs, and those of sign-off's own run (SIGNOFF_TIMING).
 HANDOFF_CHECK = $(BUILD)/handoff_check
 SLACK_TOLERANCE = 1.0
-SIGNOFF_TIMING = runs/signoff_timing.csv
+# Release 1.1's figures, from the ECO's sign-off; make handoff-1.0.1 and
+# make signoff-1.0.1 pass release 1.0.1's (runs/signoff_timing.csv).
+SIGNOFF_TIMING = runs/signoff_timing_eco.csv
 
 .PHONY: handoff-sdc handoff-sdc-bad
 
