@@ -150,40 +150,48 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 # database: make handoff takes release 1.1's, from the ECO's database, and make
 # handoff-1.0.1 release 1.0.1's, from the frozen one. The database's sums are
 # taken first and checked last, so that a flow run in between fails the
-# hand-off. The ECO's database is brought up to date before its sums are taken.
-# The frozen one is marked old in the sub-makes, so that its final.odb and
-# final.spef are never remade from here (with final.odb alone marked old, make
-# would extract the SPEF again); marking the ECO's database old instead makes
-# make remake the frozen stages below it. The read-back compares with the
-# figures of the same database's sign-off run.
-# $(1) database folder, $(2) views target, $(3) views folder, $(4) clock report
-# target, $(5) its folder, $(6) hand-off folder, $(7) read-back folder,
-# $(8) sign-off figures, $(9) make options of the sub-makes.
+# hand-off. make handoff brings the ECO's database up to date first; the recipe
+# then writes the views and clock reports by their commands and calls no make
+# target that has the database among its prerequisites, since a sub-make that
+# judged it again remade the ECO's database during a release run (its SPEF and
+# GDS then differed in their dates, and the closing check refused them). The
+# read-back compares with the figures of the same database's sign-off run.
+# $(1) database folder, $(2) views folder, $(3) clock report folder,
+# $(4) hand-off folder, $(5) read-back folder, $(6) sign-off figures.
 handoff_database = $(addprefix $(1)/final.,odb def v spef gds)
 define handoff_recipe
 	@for file in $(call handoff_database,$(1)); do test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
-	@rm -rf $(6) && mkdir -p $(6)
-	@md5sum $(call handoff_database,$(1)) > $(6)/database.md5
-	@$(MAKE) --no-print-directory $(9) $(2)
-	cp $(1)/final.gds $(6)/$(DESIGN).gds
-	cp $(1)/final.v $(6)/$(DESIGN).v
-	cp $(1)/final.spef $(6)/$(DESIGN).spef
-	cp $(3)/$(DESIGN).lef $(3)/$(DESIGN)_slow.lib $(3)/$(DESIGN)_fast.lib $(6)/
-	@$(MAKE) --no-print-directory $(9) HANDOFF=$(6) HANDOFF_CHECK=$(7) SIGNOFF_TIMING=$(8) handoff-sdc $(4)
-	cp $(5)/clock_slow.txt $(6)/$(DESIGN)_clock_slow.txt
-	cp $(5)/clock_fast.txt $(6)/$(DESIGN)_clock_fast.txt
-	tclsh scripts/check_lef.tcl $(6)/$(DESIGN).lef
-	@md5sum --check --quiet $(6)/database.md5 || { echo "handoff: the routed database changed during the hand-off"; exit 1; }
-	@ls $(6)
+	@rm -rf $(4) && mkdir -p $(4) $(2) $(3) $(1)/logs
+	@md5sum $(call handoff_database,$(1)) > $(4)/database.md5
+	@for corner in slow fast; do \
+	  FLOW_BUILD=$(1) VIEW_CORNER=$$corner VIEW_DIR=$(2) $(LAYOUT) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || \
+	    { tail -20 $(1)/logs/views_$$corner.log; echo "handoff: the views at $$corner failed"; exit 1; }; \
+	  echo "handoff: views at $$corner in $(2)"; \
+	done
+	cp $(1)/final.gds $(4)/$(DESIGN).gds
+	cp $(1)/final.v $(4)/$(DESIGN).v
+	cp $(1)/final.spef $(4)/$(DESIGN).spef
+	cp $(2)/$(DESIGN).lef $(2)/$(DESIGN)_slow.lib $(2)/$(DESIGN)_fast.lib $(4)/
+	@$(MAKE) --no-print-directory HANDOFF=$(4) HANDOFF_CHECK=$(5) SIGNOFF_TIMING=$(6) handoff-sdc
+	@status=0; for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(1)/final.def CLOCK_SPEF=$(1)/final.spef \
+	    $(REPORT_SESSION) scripts/clock_report.tcl > $(3)/clock_$$corner.log 2>&1 || status=1; \
+	  $(report_lines) $(3)/clock_$$corner.log | tee $(3)/clock_$$corner.txt; \
+	done; [ $$status -eq 0 ] || { echo "handoff: the clock report failed"; exit 1; }
+	cp $(3)/clock_slow.txt $(4)/$(DESIGN)_clock_slow.txt
+	cp $(3)/clock_fast.txt $(4)/$(DESIGN)_clock_fast.txt
+	tclsh scripts/check_lef.tcl $(4)/$(DESIGN).lef
+	@md5sum --check --quiet $(4)/database.md5 || { echo "handoff: the routed database changed during the hand-off"; exit 1; }
+	@ls $(4)
 endef
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_1_0_1 = $(BUILD)/handoff_1.0.1
 handoff: eco
-	$(call handoff_recipe,$(ECO_FLOW),eco-views,$(ECO)/views,eco-clock-report,$(ECO_REPORTS),$(HANDOFF),$(HANDOFF_CHECK),runs/signoff_timing_eco.csv,)
+	$(call handoff_recipe,$(ECO_FLOW),$(ECO)/views,$(ECO_REPORTS),$(HANDOFF),$(HANDOFF_CHECK),runs/signoff_timing_eco.csv)
 
 handoff-1.0.1:
-	$(call handoff_recipe,$(FLOW),views,$(VIEWS),clock-report,$(REPORTS),$(HANDOFF_1_0_1),$(HANDOFF_CHECK)_1.0.1,runs/signoff_timing.csv,-o $(FLOW)/final.odb -o $(FLOW)/final.spef)
+	$(call handoff_recipe,$(FLOW),$(VIEWS),$(REPORTS),$(HANDOFF_1_0_1),$(HANDOFF_CHECK)_1.0.1,runs/signoff_timing.csv)
 
 # The LEF check must refuse an abstract whose outline grew by a site and whose
 # clk pin left the west edge: this copy has both, and the target fails if the
