@@ -109,9 +109,9 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 judged
      - as above; final DEF and netlist identical to release 1.0's
      - release_1_0_1.rst, handoff_sdc.rst
-   * - revision 1.1 ECO on the release 1.0.1 database (``make eco``, ``eco-checks``); its whole sign-off not yet run
+   * - revision 1.1 ECO on the release 1.0.1 database (``make eco``, ``eco-checks``)
      - 573f44a
-     - lock, design, bench, placement, frozen and goals pass
+     - lock, design, bench, placement, frozen and goals pass (partial runs)
      - +14.5
      - 0
      - +7.3 (own timing session)
@@ -119,3 +119,23 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - not run
      - 10 cells added, 2 resized, 0 moved; equivalent to the patched RTL
      - eco_rev_1_1.rst
+   * - whole sign-off of the ECO with ``--record`` (``eco_full``), then its faults alone (``eco_faults``)
+     - 1ef1398 (faults), the ECO of 573f44a
+     - SIGNOFF PASS, 29 passed; faults 3 of 3
+     - +14.5
+     - 0
+     - +6.85
+     - as above
+     - 0 judged (305,152 stock markers in 15 rules)
+     - 14,137 um2 of cells, die 76,168 um2
+     - eco_rev_1_1.rst
+   * - release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone (``release-1.1``); the frozen flow, the ECO, its own checks and hand-off, and the ECO's sign-off with the release bars. Runs on 357d5b3 (stopped) and e006e95 (hand-off refused a SPEF and GDS remade by a sub-make) came before
+     - 13fe166
+     - SIGNOFF PASS, 31 passed
+     - +14.5
+     - 0
+     - +6.85
+     - 33 nets rerouted, router 0 violations
+     - 0 judged
+     - frozen DEF and netlist identical to release 1.0.1's, ECO DEF and netlist identical to the working build's
+     - release_1_1.rst, handoff_sdc.rst

@@ -6,61 +6,61 @@ It has about 79,000 standard cells with four estimation lanes.
 
 ![Layout of zamora_slm](runs/zamora_slm.png)
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit f063d8a.
-`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it, with an empty build folder, rebuilt the layout byte for byte as release 1.0 did, passed every own check and the hand-off read-back, and gave **SIGNOFF PASS** (run `release-1.0.1`, runs/release_1_0_1.rst).
-The block is signed off against every target below, and nothing is open in signoff/pending.
-On later commits the same run is `make signoff-1.0.1`, since `make signoff` now signs off the revision 1.1 ECO.
+Release 1.1 is commit 13fe166: revision 1.1 of the RTL, made as a functional ECO on the routed database of release 1.0.1.
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it, with an empty build folder, rebuilt the release 1.0.1 database byte for byte, applied the ECO, passed every own check of the ECO and its hand-off, and gave **SIGNOFF PASS** (31 passed) on the ECO's configuration, signoff/zamora_slm_eco.toml, with `frozen` judged against the release 1.0.1 database and the ECO's goals met (run `release-1.1`, runs/release_1_1.rst).
+Nothing is open in signoff/pending.
 
-Against release 1.0 (commit 07ce9cd), release 1.0.1 changes no RTL and no layout (the final DEF and netlist have the same MD5s):
+Against release 1.0.1 (commit f063d8a), release 1.1:
 
-- The shift-mode constraints hold `scan_en` on the scan flops' `SE` pins and leave the clock gates' enables free, so OpenSTA times every register, gate and port in shift mode. Under the release 1.0 shift SDC it left 14,521 endpoints untimed (doc/constraints.rst, section Modes; runs/handoff_sdc.rst).
-- The hand-off SPEF is extracted from the final DEF as sign-off extracts, so the hand-off's parasitics equal sign-off's.
-- The hand-off read-back compares, per mode and corner, the untimed endpoints and the worst setup and hold slack with sign-off's figures, and refuses the release 1.0 shift SDC.
-- The SRAM power is stated correctly: of 273.6 mW, 102.0 mW is the SRAMs' stated power and 137.4 mW what the fakeram Liberty gives them (doc/integration.rst, section Power).
+- adds `CONFIG.tx_loopback` at bit 16 (read-write, reset 0): while it is 1, a slot whose tag the transmit mask marks is processed and reported like any other, for the modem's RF loopback test; `ID` reads 0x5A53_4C02 (doc/interface.rst, section Transmit loopback). Software written for release 1.0.1 that writes bit 16 of `CONFIG` as 1 turns the skip off (doc/integration.rst, section Release 1.1 against release 1.0.1);
+- changes the frozen RTL and tests only through eco/rev_1_1.patch, which `make` applies to a copy in build/eco/src; rtl/ stays as released;
+- edits the routed database in `flow/eco.tcl`: 10 cells added, 2 resized in place, none removed or moved, 33 nets rerouted, the new flop on scan chain 14; outline, pins, grid and clock tree unchanged, and the netlist proved equivalent to the patched RTL (runs/eco_rev_1_1.rst);
+- gives its hand-off views from the ECO's database (`make handoff`); `make signoff-1.0.1` and `make handoff-1.0.1` still sign off and hand off release 1.0.1.
 
 ## Targets and results
 
-Every figure comes from run `release-1.0.1` on commit f063d8a: the sign-off command's report or an own check that `make signoff` ran in the same build.
+Every figure comes from run `release-1.1` on commit 13fe166: the sign-off command's report on the ECO's configuration, or an own check that `make signoff` ran on the ECO's results in the same build.
 Figures on SRAM paths, and the power and drop figures, rest on the fakeram views (typical-only timing, stated power) and are estimates.
-The clock report now reads the SPEF extracted as sign-off extracts, so its figures are some 6 ps above release 1.0's, which read the router's extraction.
 
-| Target | Specification | Measured (run `release-1.0.1`) | Status |
+| Target | Specification | Measured (run `release-1.1`) | Status |
 | --- | --- | --- | --- |
-| core clock | 709 ps (1.41 GHz), SS, 25 ps setup and 8 ps hold uncertainty | setup +14.5 ps at SS; hold +7.0 ps at FF (sign-off slack) | met |
+| core clock | 709 ps (1.41 GHz), SS, 25 ps setup and 8 ps hold uncertainty | setup +14.5 ps at SS; hold +6.9 ps at FF (sign-off slack) | met |
 | divided and forwarded clock | 1,418 ps (705 MHz) | timed in both modes with no exception between the clocks (sign-off slack) | met |
-| scan shift | 100 MHz, 16 chains, every clock gate scan-controlled | setup +352 ps at SS, every endpoint timed in OpenSTA too (`make handoff`); 16 chains of 1,188 to 1,189 flops, all 19,016 flops shifted (`make scan-sim`) | met |
-| clock skew over flops and SRAM clock pins | 60 ps | 33.4 ps at SS, 25.3 ps at FF (`make clock-report`) | met |
-| insertion delay | 380 ps, 450 ps on the divided clock | 331.1 ps and 316.1 ps at SS (`make clock-report`) | met |
-| hold buffers | under 7% of cell area | 0.85% (`make cell-shares`) | met |
-| SLVT cells | at most 35% | 15.5% of cells (`make cell-shares`) | met |
+| scan shift | 100 MHz, 16 chains, every clock gate scan-controlled | setup +352 ps at SS, every endpoint timed in OpenSTA too (`make handoff`); 16 chains of 1,188 to 1,189 flops, all 19,017 flops shifted (`make eco-scan`) | met |
+| clock skew over flops and SRAM clock pins | 60 ps | 33.4 ps at SS, 25.3 ps at FF (`make eco-clock-report`, in `make handoff`) | met |
+| insertion delay | 380 ps, 450 ps on the divided clock | 331.1 ps and 316.4 ps at SS (`make eco-clock-report`) | met |
+| hold buffers | under 7% of cell area | 0.85% (`make eco-cell-shares`) | met |
+| SLVT cells | at most 35% | 15.5% of cells (`make eco-cell-shares`) | met |
 | static IR drop | 3% per rail at SS, feed every 40 um per rail | VDD 1.13% (7.09 mV), VSS 1.69% (10.7 mV) (sign-off ir) | met |
 | port budgets | RE 320, SCI 280, timer 355, reports 285, AXI4-Lite 640 ps | sign-off sdc, clocks and slack pass; port skew 9.5 ps (at most 35.5) | met |
-| outline | 3:2, long side east-west, 63% start; die area at most 76,200 um2 | die 337.446 by 225.720 um, 76,168 um2; core aspect 1.500 at 63.0% (`make check-floorplan`, sign-off goals) | met |
-| keep-out | 20 by 20 um on the midline a third in from the west; no cells, M1 to M4 blocked | empty and blocked (`make check-floorplan`) | met |
-| pins | clock, RE and SCI west; timer north; reports and AXI4-Lite east | every port on its edge, clk on the midline (`make check-floorplan`, LEF check in `make handoff`) | met |
+| outline | 3:2, long side east-west, 63% start; die area at most 76,200 um2 | die 337.446 by 225.720 um, 76,168 um2; core aspect 1.500 at 63.0% (`make eco-floorplan`, sign-off goals) | met |
+| keep-out | 20 by 20 um on the midline a third in from the west; no cells, M1 to M4 blocked | empty and blocked (`make eco-floorplan`) | met |
+| pins | clock, RE and SCI west; timer north; reports and AXI4-Lite east | every port on its edge, clk on the midline (`make eco-floorplan`, LEF check in `make handoff`); unchanged from release 1.0.1 (sign-off frozen) | met |
 | layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7 (sign-off routing) | met |
-| RE bank to lane input | 4 cycles | 4 cycles at most (`make latency`) | met |
-| channel-state read, update and write-back | 7 cycles | 7 cycles at most (`make latency`) | met |
+| RE bank to lane input | 4 cycles | 4 cycles at most (`make eco-latency`) | met |
+| channel-state read, update and write-back | 7 cycles | 7 cycles at most (`make eco-latency`) | met |
 | report latency | 24,000 cycles | 21,241 cycles in the workload run (sign-off goals) | met |
-| size | about 82,000 cells, 35 macros | 79,075 cells after synthesis at 4 lanes (90,620 placed), 35 macros | met |
+| size | about 82,000 cells, 35 macros | 79,075 cells after synthesis at 4 lanes, which the frozen layout holds, and 10 more from the ECO; the resynthesis of the patched RTL, which sign-off counts, has 79,259 (`synth_cells`); 35 macros | met |
 | DRC and LVS | no class beyond a stock block's | DRC 0 judged (the deck samples 157 of 782 windows); LVS 0 shorts and 0 opens, SRAMs as black boxes | met |
+| ECO: cells added, removed, resized, moved | at most 15, 2, 4, 4 (plan, Revision 1.1) | 10, 0, 2, 0 (sign-off frozen and goals) | met |
+| ECO: nets rerouted | at most 64 | 33 (sign-off goals) | met |
+| ECO: frozen | ports, pins, pin order, outline, placement and clock tree of release 1.0.1, the new flop excepted | unchanged (sign-off frozen) | met |
 
-Closed: every target above, the hand-off views and their read-back (runs/release_1_0_1.rst), and equivalence of the routed netlist with the RTL.
-runs/signoff.csv holds the figures of a whole run with `--record` on the same layout (run `record-1.0.1`), which equal `release-1.0.1`'s.
-Open: nothing in signoff/pending. What was not checked is listed in runs/release_1_0_1.rst and in the integration notes (doc/integration.rst): SRAM layouts in DRC and LVS, capture-mode timing, fault coverage (no ATPG) and dynamic drop.
+Closed: every target above, the hand-off views from the ECO's database and their read-back (runs/handoff_sdc.rst), equivalence of the ECO's netlist with the patched RTL, and the frozen flow's rebuild of release 1.0.1.
+runs/signoff.csv holds the ECO's figures under `zamora_slm_eco` from a whole run with `--record` on the same layout (run `eco_full`), and release 1.0.1's under `zamora_slm`.
+Open: nothing in signoff/pending. Not checked, or checked only in part (runs/release_1_1.rst, doc/integration.rst): SRAM layouts in DRC and LVS, capture-mode timing, fault coverage (no ATPG), dynamic drop; the cases of either reset with `tx_loopback` set and of writes racing slot starts run only in `make race` on the RTL, since sign-off's bench takes twelve runs; no mutant of the draw fell in the revision's logic.
 With the chip's feed points every 20 um per rail the drop falls to 0.71% and 0.65% (run `grid_feed20`, commit a6aa35d, runs/closure_pass.rst).
-CI (`make ci`) took 1,514 s in a fresh clone of commit 4cd8ae2 with an empty HOME; f063d8a changes only the hand-off recipe, which CI does not run.
+CI (`make ci`) took 1,520 s in a fresh clone of commit 13fe166 with an empty HOME, beside the release run.
 
-The RTL is frozen at commit cea9970.
+The RTL in rtl/ is frozen at commit cea9970; revision 1.1's RTL is that with eco/rev_1_1.patch applied.
 
-## Revision 1.1 (in progress)
+## Release 1.0.1
 
-Revision 1.1 adds `CONFIG.tx_loopback` for the modem's RF loopback test and reads `ID` 0x5A53_4C02 (doc/interface.rst, section Transmit loopback; doc/plan.rst, section Revision 1.1: RF loopback).
-It is made as a functional ECO on the release 1.0.1 database: eco/rev_1_1.patch changes a copy of the sources, `flow/eco.tcl` edits the routed database, and signoff/zamora_slm_eco.toml signs it off with the same limits, a `[frozen]` table and the plan's targets.
-The ECO is built and its own checks pass (runs/eco_rev_1_1.rst): 10 cells added, 2 resized, none moved or removed, 33 nets rerouted, the netlist equivalent to the patched RTL, worst slack unchanged.
-Its whole sign-off has not been run yet, so revision 1.1 is not released.
+Release 1.0.1 is commit f063d8a (runs/release_1_0_1.rst): `make signoff SIGNOFF_FLAGS=--release` from a fresh clone gave **SIGNOFF PASS**, 30 passed (run `release-1.0.1`).
+It changed no RTL and no layout against release 1.0: the shift-mode constraints time every register in OpenSTA, the hand-off SPEF is extracted as sign-off extracts, the hand-off read-back compares with sign-off's figures, and the SRAM power is stated correctly.
+On later commits the same run is `make signoff-1.0.1`, which rebuilds the same database (final DEF MD5 119677645d72b352fd05c9fbfd43aa43).
 
 ## Building
 
