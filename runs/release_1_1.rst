@@ -10,6 +10,7 @@ What failed on the way
 
 - A first release run on commit 357d5b3 was stopped in its clock-tree stage: in the working build, the refusal target of the hand-off read-back had compared with release 1.0.1's sign-off figures, so one column of its output showed the frozen database's hold (6.95 ps) beside the ECO's (6.85 ps). Commit e006e95 makes release 1.1's figures the default and passes release 1.0.1's only to ``make signoff-1.0.1``.
 - The run on commit e006e95 stopped in the hand-off after 36 min: ``handoff: the routed database changed during the hand-off``, with ``final.spef`` and ``final.gds`` of the ECO refused. The hand-off's sub-make for the views had judged the ECO's database out of date and run the ECO and its extraction again after the sums were taken. The DEF, netlist and database came out byte for byte the same, but the SPEF and GDS carry their dates. Commit 13fe166 writes the views and the clock reports by their commands inside the hand-off recipe, with no sub-make that has the database among its prerequisites, after ``make handoff`` has brought the ECO's database up to date. Why that sub-make judged the database old was not found; the same target in the working build did not.
+- ``make handoff-1.0.1``, which shares the recipe, passed in the working build on commit 13fe166's recipe after the release run: the frozen database's views, read-back against runs/signoff_timing.csv (every figure within 1.0 ps, no endpoint untimed), clock reports, and LEF check.
 
 Sign-off
 --------
