@@ -12,7 +12,7 @@ SIMULATE = $(SIM_TOOL) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_TH
 BENCH_DIR = tb
 BENCH_CASES =
 
-.PHONY: xcheck xcheck-bad latency latency-bad race race-bad scan-sim scan-sim-bad equivalence equivalence-bad
+.PHONY: xcheck xcheck-bad latency latency-bad race race-bad bench-four-state bench-random scan-sim scan-sim-bad equivalence equivalence-bad
 
 # FOUR-STATE RESET CHECK
 XCHECK_FAULT = tests/faults/report_tvalid_reset.patch
@@ -75,28 +75,33 @@ latency-bad:
 	  echo "latency-bad: $$(basename $$fault) refused: $$(grep '^LATENCY FAIL' $$folder/sim.log | tail -1)"; \
 	done
 
+# START STATES
+# The design's flops start as the sign-off command starts the netlists: from
+# three random states and from all ones.
+BENCH_STARTS = random:1 random:2 random:3 1
+start_options = --two-state=$(1) --two-state-module $(DESIGN)
+
 # START AND WRITE ORDER
 # Revision 1.1 only, on the patched copy that eco-source writes, since rtl/
-# stays as released. The core starts from zeros: with random flops the reset
-# delay can read 0 on the first three edges, and the RTL's assertions then fire
-# on the random state before the reset arrives.
+# stays as released.
 RACE_CASES = start_write loopback_resets
 race_models = tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/fakeram*.v))
 
-# $(1) folder that holds rtl/, $(2) case, $(3) log
+# $(1) folder that holds rtl/, $(2) case, $(3) log, $(4) start state
 define race_run
-$(SIMULATE) --two-state=0 --two-state-module $(DESIGN) +incdir+$(1)/rtl $(addprefix $(1)/,$(DESIGN_FILES)) \
+$(SIMULATE) $(call start_options,$(4)) +incdir+$(1)/rtl $(addprefix $(1)/,$(DESIGN_FILES)) \
   $(race_models) $(ECO_SRC)/tb/zslm_tb.sv $(ECO_SRC)/tb/zslm_race_tb.sv --top zslm_race_tb \
   +case=$(2) +cases=$(ECO_SRC)/tests/cases > $(3) 2>&1 && grep -q "^RACE PASS" $(3)
 endef
 
 race: eco-source
 	@mkdir -p $(CHECKS)/race
-	@for name in $(RACE_CASES); do \
-	  if $(call race_run,$(ECO_SRC),$$name,$(CHECKS)/race/$$name.log); then \
-	    echo "race ($$name): $$(grep '^RACE PASS' $(CHECKS)/race/$$name.log | sed 's/^RACE PASS //')"; \
-	  else grep -m 3 "RACE FAIL\|BENCH FAIL" $(CHECKS)/race/$$name.log; echo "race: FAILED, see $(CHECKS)/race/$$name.log"; exit 1; fi; \
-	done
+	@for name in $(RACE_CASES); do for start in $(BENCH_STARTS); do \
+	  log=$(CHECKS)/race/$${name}_$$(echo $$start | tr -d :).log; \
+	  if $(call race_run,$(ECO_SRC),$$name,$$log,$$start); then \
+	    echo "race ($$name from $$start): $$(grep '^RACE PASS' $$log | sed 's/^RACE PASS //')"; \
+	  else grep -m 3 "RACE FAIL\|BENCH FAIL\|AssertFail" $$log; echo "race: FAILED, see $$log"; exit 1; fi; \
+	done; done
 
 # The fault patch delays the scheduler's copy of tx_loopback by one cycle, so
 # a slot that starts just after the write's edge keeps the old value. The
@@ -106,11 +111,43 @@ race-bad: eco-source
 	head -1 $$fault | grep -q "deliberate test bug" || { echo "race-bad: $$fault is not marked as a test bug"; exit 1; }; \
 	rm -rf $(CHECKS)/race_bad && mkdir -p $(CHECKS)/race_bad && cp -r $(ECO_SRC)/rtl $(CHECKS)/race_bad/; \
 	patch -s -p1 -F0 -d $(CHECKS)/race_bad < $$fault || { echo "race-bad: $$fault does not apply"; exit 1; }; \
-	if $(call race_run,$(CHECKS)/race_bad,start_write,$(CHECKS)/race_bad/sim.log); then \
+	if $(call race_run,$(CHECKS)/race_bad,start_write,$(CHECKS)/race_bad/sim.log,$(firstword $(BENCH_STARTS))); then \
 	  echo "race-bad: the check passed $$fault"; exit 1; fi; \
 	grep -q "^RACE FAIL .* against the start and write order" $(CHECKS)/race_bad/sim.log || \
 	  { tail -3 $(CHECKS)/race_bad/sim.log; echo "race-bad: $$fault failed, but not on the order"; exit 1; }; \
 	echo "race-bad: $$(basename $$fault) refused: $$(grep '^RACE FAIL' $(CHECKS)/race_bad/sim.log)"
+
+# SIGN-OFF BENCH IN FOUR STATES AND FROM RANDOM STARTS
+# Every run of the patched copy's sign-off bench on its RTL: bench-four-state in
+# the simulator's four states, where the bench's checks for unknown control
+# outputs act, and bench-random from each of the start states above.
+bench_models = tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/fakeram*.v))
+
+# $(1) folder for the logs, $(2) start state or four
+define bench_run_all
+mkdir -p $(1); \
+$(CHECK_PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["plusargs"]))' > $(1)/runs.txt || exit 1; \
+test -s $(1)/runs.txt || { echo "no bench run in $(ECO_SRC)/design.json"; exit 1; }; \
+failed=0; number=0; \
+while read -r arguments; do \
+  number=$$((number + 1)); log=$(1)/run$${number}_$$(echo $(2) | tr -d :).log; \
+  $(SIMULATE) $(if $(filter four,$(2)),,$(call start_options,$(2))) +incdir+$(ECO_SRC)/rtl $(addprefix $(ECO_SRC)/,$(DESIGN_FILES)) \
+    $(bench_models) $(ECO_SRC)/tb/zslm_tb.sv --top zslm_tb $$arguments +period_ns=0.709 > $$log 2>&1 </dev/null; status=$$?; \
+  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|AssertFail" $$log; then \
+    echo "$(2) run $$number passed: $$arguments"; \
+  else failed=$$((failed + 1)); grep -m 3 "BENCH FAIL\|AssertFail\|Error\|error" $$log; echo "$(2) run $$number FAILED: $$arguments, see $$log"; fi; \
+done < $(1)/runs.txt; \
+[ $$number -gt 0 ] && [ $$failed -eq 0 ]
+endef
+
+bench-four-state: eco-source
+	@$(call bench_run_all,$(CHECKS)/bench_four_state,four) && echo "bench-four-state: passed" || { echo "bench-four-state: FAILED"; exit 1; }
+
+bench-random: eco-source
+	@status=0; for start in $(BENCH_STARTS); do \
+	  ( $(call bench_run_all,$(CHECKS)/bench_random,$$start) ) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "bench-random: passed"; else echo "bench-random: FAILED"; exit 1; fi
 
 # SCAN SHIFT
 scan_models = $(CHECKS)/models/cells.v tb/models/SDFH_ASAP7_75t.v tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/fakeram*.v))
