@@ -266,7 +266,7 @@ ci:
 	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad latency latency-bad ci-layout equivalence \
-  ci-eco-function eco-equivalence race race-bad
+  ci-eco-function eco-equivalence race race-bad bench-four-state bench-random
 
 # The revision 1.1 ECO: its sign-off configuration and checks.
 ECO_SIGNOFF_CONFIG = signoff/zamora_slm_eco.toml
@@ -419,7 +419,7 @@ eco-cell-shares: $(ECO_FLOW)/final.odb
 
 # The hand-off from the ECO's database (make handoff) carries the clock report
 # and the read-back of its SDCs; the refusal targets run on that hand-off.
-ECO_CHECK_TARGETS = eco-equivalence eco-scan eco-floorplan eco-xcheck eco-latency race race-bad eco-cell-shares handoff handoff-sdc-bad check-lef-bad
+ECO_CHECK_TARGETS = eco-equivalence eco-scan eco-floorplan eco-xcheck eco-latency race race-bad bench-four-state bench-random eco-cell-shares handoff handoff-sdc-bad check-lef-bad
 eco-checks: $(ECO_CHECK_TARGETS)
 
 # ECO FIGURES

@@ -161,15 +161,13 @@ mode = "func"
 patch = "eco/faults/loopback_ignored.patch"
 fails = "bench"
 
-# The cases of either reset with the field set, and of writes racing slot
-# starts, exceed the bench's twelve runs; make race runs them, in a wrapper
-# that also checks the order of start and write. The -o keeps make from
-# copying the sources again over the planted fault.
 [[fault]]
 patch = "eco/faults/loopback_no_reset.patch"
-command = "make -o build/eco/src/patches.md5 race"
-says = "case loopback_resets"
+fails = "bench"
 
+# The order of a slot's start and a racing write is judged inside the design,
+# which the bench may not reach, so make race checks it. The -o keeps make from
+# copying the sources again over the planted fault.
 [[fault]]
 name = "loopback_late_sample"
 build = "patch -p1 -d build/eco/src -i tests/faults/loopback_late_sample.patch"
