@@ -190,7 +190,8 @@ scan-sim-bad: $(CHECKS)/models/cells.v
 # clk_div2 is no input, and eqcheck refuses it as a clock; it follows from clk
 # through the divider's clock gate.
 EQCHECK_ROOT = $(shell readlink -f $(BUILD))/checks
-EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
+EQUIVALENCE_STAGES ?= $(SYNTH_DIR)/stages
+EQCHECK_STAGES = $(EQUIVALENCE_STAGES)
 EQCHECK_BUDGET = 3600
 empty :=
 space := $(empty) $(empty)
@@ -228,6 +229,10 @@ start=$$(date +%s); \
 grep -E "Verdict|diagnosis" $(2)/run.log | sed 's/^.*\] //'; \
 echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"
 endef
+
+# The Makefile's own checks call this with a netlist and a folder, and set
+# EQUIVALENCE_STAGES and DESIGN_FILES for their target.
+equivalence_run = $(call eqcheck_run,$(1),$(2))
 
 equivalence: $(FLOW)/final.odb
 	@test -f $(FINAL_NETLIST) || { echo "eqcheck: no $(FINAL_NETLIST); the flow has not finished"; exit 1; }
