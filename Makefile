@@ -370,11 +370,11 @@ $(ECO)/views/$(DESIGN).lef: $(ECO)/views/$(DESIGN)_slow.lib
 # Equivalence of the ECO's netlist with the patched RTL, hinted by the
 # resynthesis, and the scan shift and floorplan checks on the ECO's layout.
 eco-equivalence: DESIGN_FILES := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
-eco-equivalence: EQCHECK_STAGES = $(ECO_SYNTH)/stages
+eco-equivalence: EQUIVALENCE_STAGES = $(ECO_SYNTH)/stages
 eco-equivalence: $(ECO_NETLIST) $(ECO_FLOW)/final.odb
 	@test -f $(ECO_FLOW)/final.v || { echo "eco-equivalence: no $(ECO_FLOW)/final.v; run make eco first"; exit 1; }
-	@$(call eqcheck_run,$(ECO_FLOW)/final.v,$(shell readlink -f $(BUILD))/eco/checks/eqcheck); \
-	if [ $$status -ne 0 ]; then echo "eco-equivalence: FAILED, see $(ECO_CHECKS)/eqcheck/run.log"; exit 1; fi; echo "eco-equivalence: passed"
+	@$(call equivalence_run,$(ECO_FLOW)/final.v,$(shell readlink -f $(BUILD))/eco/checks/equivalence); \
+	if [ $$status -ne 0 ]; then echo "eco-equivalence: FAILED, see $(ECO_CHECKS)/equivalence/run.log"; exit 1; fi; echo "eco-equivalence: passed"
 
 eco-scan: $(CHECKS)/models/cells.v $(ECO_FLOW)/final.odb
 	@test -f $(ECO_FLOW)/final.v || { echo "eco-scan: no $(ECO_FLOW)/final.v; run make eco first"; exit 1; }
