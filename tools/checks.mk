@@ -152,7 +152,7 @@ bench-random: eco-source
 # SCAN SHIFT
 scan_models = $(CHECKS)/models/cells.v tb/models/SDFH_ASAP7_75t.v tb/models/ICGx1_ASAP7_75t_R.v $(sort $(wildcard tb/models/fakeram*.v))
 
-$(CHECKS)/models/cells.v: scripts/cell_models.tcl flow/config.tcl
+$(CHECKS)/models/cells.v: $(call sums,scripts/cell_models.tcl flow/config.tcl)
 	@mkdir -p $(dir $@)
 	@CELL_MODELS=$@ yosys -q -l $(CHECKS)/models/cells.log -c scripts/cell_models.tcl > /dev/null || { tail -20 $(CHECKS)/models/cells.log; exit 1; }
 
