@@ -35,7 +35,11 @@ export RTL_FILES = $(RTL)
 export NETLIST
 
 .PHONY: flow synth floorplan place cts route final extract ir-estimate feed-points views handoff handoff-1.0.1 check-lef-bad check-floorplan check-floorplan-bad picture clean FORCE
-.SECONDARY:
+
+# Nothing is intermediate. With .SECONDARY and no prerequisites, make 4.4 took a
+# sum met behind a missing target for an intermediate file and judged the
+# stages that list it by the sum's own prerequisite FORCE, which never exists.
+.NOTINTERMEDIATE:
 
 flow: final views check-floorplan
 
@@ -44,9 +48,29 @@ flow: final views check-floorplan
 sum = $(SUMS)$(abspath $(1)).sum
 sums = $(foreach file,$(1),$(call sum,$(file)))
 
+# The sum is taken while make expands the recipe line, which is marked as
+# recursive (+), so that make -n takes it too without printing it and lists
+# only the stages that a run would redo. Under make -n a stage's output that
+# is not made yet is left unsummed, and a changed sum keeps the one that the
+# stages were built from (.built), so that an edit undone after make -n
+# redoes nothing. A run drops .built once it has judged the sum.
+# $(1) summed file, $(2) command that prints the sum
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+take_sum = $(shell set -e; $(if $(dry_run),test -e $(1) || exit 0;) mkdir -p $(dir $@); $(2) > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; \
+  elif [ -f $@.built ] && cmp -s $@.new $@.built; then rm $@.new; mv $@.built $@; \
+  else $(if $(dry_run),[ ! -f $@ ] || [ -f $@.built ] || cp -p $@ $@.built;) mv $@.new $@; fi; \
+  $(if $(dry_run),,rm -f $@.built))$(if $(filter 0,$(.SHELLSTATUS)),,$(error $@: no sum of $(1)))
+
 $(SUMS)/%.sum: FORCE
-	@mkdir -p $(dir $@)
-	@md5sum /$* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+$(call take_sum,/$*,md5sum /$*)
+
+# The ECO keeps sums of its own, so that it never asks make to rebuild the frozen stages.
+eco_sum = $(ECO_SUMS)$(abspath $(1)).sum
+eco_sums = $(foreach file,$(1),$(call eco_sum,$(file)))
+
+$(ECO_SUMS)/%.sum: FORCE
+	+$(call take_sum,/$*,md5sum /$*)
 
 # Settings are summed by section of flow/config.tcl, so that a stage follows only its own.
 sections_synth = COMMON,SYNTHESIS
@@ -58,10 +82,10 @@ sections_final = COMMON,FINISH
 sections_ir = COMMON,POWER GRID
 sections_views = COMMON
 
+section_sum = awk -v want="$(sections_$*)" 'BEGIN { split(want, names, ",") } /^\# [A-Z][A-Z ]*$$/ { section = substr($$0, 3) } { for (i in names) if (section == names[i]) print }' flow/config.tcl | md5sum
+
 $(SUMS)/settings.%.sum: FORCE
-	@mkdir -p $(SUMS)
-	@awk -v want="$(sections_$*)" 'BEGIN { split(want, names, ",") } /^# [A-Z][A-Z ]*$$/ { section = substr($$0, 3) } { for (i in names) if (section == names[i]) print }' flow/config.tcl | md5sum > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+$(call take_sum,flow/config.tcl,$(section_sum))
 
 # RUN A LAYOUT STAGE
 define layout_stage
@@ -225,7 +249,7 @@ check-floorplan-bad: $(FLOW)/place.odb
 # PICTURE
 # The picture in runs/ is of release 1.1's layout, the ECO's database.
 picture: runs/$(DESIGN).png
-runs/$(DESIGN).png: $(ECO_FLOW)/final.odb flow/picture.tcl
+runs/$(DESIGN).png: $(call eco_sums,$(ECO_FLOW)/final.odb flow/picture.tcl)
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(ECO_FLOW) PICTURE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1
 
@@ -295,14 +319,6 @@ include scripts/reports.mk
 
 .PHONY: eco eco-source eco-synth eco-equivalence eco-scan eco-floorplan eco-report eco-timing eco-xcheck eco-latency eco-clock-report eco-cell-shares eco-views eco-checks
 
-# The ECO keeps sums of its own, so that it never asks make to rebuild the frozen stages.
-eco_sum = $(ECO_SUMS)$(abspath $(1)).sum
-eco_sums = $(foreach file,$(1),$(call eco_sum,$(file)))
-
-$(ECO_SUMS)/%.sum: FORCE
-	@mkdir -p $(dir $@)
-	@md5sum /$* > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
 # PATCHED SOURCES
 # A patch must apply exactly: any fuzz, offset or reject stops the target. The
 # synthesis script and the equivalence reference take include files from rtl/,
@@ -327,7 +343,8 @@ $(ECO_SRC)/patches.md5: $(call eco_sums,$(ECO_PATCHES) scripts/eco_design.py $(s
 # The frozen synthesis script on the patched RTL. Its netlist is the ECO's
 # synthesized netlist for sign-off, and its stages give the equivalence hints.
 eco-synth: $(ECO_NETLIST)
-$(ECO_NETLIST): $(ECO_SRC)/patches.md5 $(call eco_sums,$(SDC) tools/synth.tcl tools/tools.mk flow/config.tcl)
+$(call eco_sums,$(ECO_RTL)): $(ECO_SRC)/patches.md5
+$(ECO_NETLIST): $(call eco_sums,$(ECO_RTL) $(wildcard rtl/*.svh) $(SDC) tools/synth.tcl tools/tools.mk flow/config.tcl)
 	@mkdir -p $(ECO_SYNTH)
 	@echo "eco-synth: started"
 	@start=$$(date +%s); \
@@ -348,7 +365,7 @@ $(ECO_FLOW)/final.odb: $(call eco_sums,$(FLOW)/final.odb $(common) flow/eco.tcl 
 	  { tail -30 $(ECO_FLOW)/logs/eco.log; echo "eco: failed, see $(ECO_FLOW)/logs/eco.log"; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/logs/eco.time
 
-$(ECO_FLOW)/final.spef: $(ECO_FLOW)/final.odb $(call eco_sums,flow/extract.tcl)
+$(ECO_FLOW)/final.spef: $(call eco_sums,$(ECO_FLOW)/final.odb flow/extract.tcl)
 	@echo "eco extract: started"
 	@start=$$(date +%s); \
 	FLOW_BUILD=$(ECO_FLOW) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(ECO_FLOW)/logs/extract.log 2>&1 || \
