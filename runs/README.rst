@@ -139,3 +139,13 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 judged
      - frozen DEF and netlist identical to release 1.0.1's, ECO DEF and netlist identical to the working build's
      - release_1_1.rst, handoff_sdc.rst
+   * - content sums under sub-makes and ``make -n``: the cause of the release runs' extra ECO and extractions, repeated with stand-in commands, and the rebuilt working build
+     - de2aeea
+     - hand-off
+     - as above
+     - as above
+     - as above
+     - as above
+     - as above
+     - frozen and ECO DEF and netlist unchanged
+     - make_rebuild.rst
