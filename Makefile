@@ -323,8 +323,13 @@ include scripts/reports.mk
 # A patch must apply exactly: any fuzz, offset or reject stops the target. The
 # synthesis script and the equivalence reference take include files from rtl/,
 # so a patch that changes one is refused too.
+# The list of patches is summed too, so that going back to an earlier list
+# copies the sources again.
+$(ECO_SUMS)/patch_list.sum: FORCE
+	+$(call take_sum,Makefile,echo '$(abspath $(ECO_PATCHES))' | md5sum)
+
 eco-source: $(ECO_SRC)/patches.md5
-$(ECO_SRC)/patches.md5: $(call eco_sums,$(ECO_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f))
+$(ECO_SRC)/patches.md5: $(ECO_SUMS)/patch_list.sum $(call eco_sums,$(ECO_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f))
 	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/"; exit 1; }
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r $(ECO_COPIED) $(ECO_SRC)/
