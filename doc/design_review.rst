@@ -118,7 +118,7 @@ The findings are in the specification, the test plan and the ECO plan.
      - fault
      - "A write in a start cycle" cannot be placed by the ops, which are ordered by waits, not cycles, and the start cycle depends on when the end marker and the last RE meet.
      - A case that holds a ``CONFIG`` write while the end marker arrives over a range of cycles, in both ``axil_clk`` phases and both directions, and a wrapper bench that decides each slot's value from the observed order of the start and the write.
-     - ``start_write`` with the race bench (``make race``); the ECO sign-off's fault ``loopback_late_sample``, which ``make race`` refuses on the order
+     - ``start_write`` with the race bench (``make race``); ``start_write`` in sign-off's run ``tx_loopback,loopback_resets,start_write`` for every bit but bit 7 of the racing summaries; the ECO sign-off's fault ``loopback_late_sample``, which ``make race`` refuses on the order
    * - R1.1-4
      - fault
      - Three release 1.0 cases expect ``ID`` 0x5A53_4C01 and fail on the revised RTL; regenerated in place, the frozen release would no longer pass its own bench.
@@ -133,12 +133,12 @@ The findings are in the specification, the test plan and the ECO plan.
      - ambiguity
      - After the register reset alone, "a slot that starts at that edge" could use either value; and the register reset ends 10 ``clk`` edges after the synchronized release, not 8.
      - Interface: a slot whose start cycle ends at or before the clearing edge keeps the old value, one that begins at or after it uses 0; the release is 10 edges after the synchronized release, 12 after ``axil_rst_n`` rises.
-     - ``loopback_resets`` and the first-access check, in the race bench (``make race``); the ECO sign-off's fault ``loopback_no_reset``, which ``make race`` catches and sign-off's bench, whose twelve runs leave this case out, does not
+     - ``loopback_resets`` in sign-off's run ``tx_loopback,loopback_resets,start_write``, with each reset alone and a write and a read taken together on the first edge allowed after each; the ECO sign-off's fault ``loopback_no_reset``, which that run catches (``fails = "bench"``); the first-access check of the race bench (``make race``)
    * - R1.1-7
      - ambiguity
      - With ``m_rpt_tready`` low, ``SLOTS`` counts and ``slot_busy`` falls when the summary is handed to the report stream, up to two beats ahead of the port.
      - Interface states the hand-over as the point of counting.
-     - ``backpressure``; ``tx_loopback`` with report stalls (``+rpt_stall=40``, seeds 3 and 7), run once on the patched copy outside the make targets; no target or bench entry repeats it
+     - ``backpressure``; ``tx_loopback`` with RE and SCI gaps and report stalls in sign-off's run ``backpressure,tx_loopback +re_gap=30 +sci_gap=30 +rpt_stall=40 +seed=3``
    * - R1.1-8
      - note
      - The four-state reset check read only ``STATUS`` and started no slot, so an unreset field would not show.
@@ -164,3 +164,5 @@ The findings are in the specification, the test plan and the ECO plan.
      - Release 1.0 software that writes ``CONFIG`` with bit 16 set turns the skip off on revision 1.1.
      - The interface asks for 0 in reserved bits; the integration notes of release 1.1 state it as a compatibility change.
      - ``tx_loopback`` (strobe 0xF with junk); integration notes, section Release 1.1 against release 1.0.1
+
+The four-state runs of the main bench failed at power-up on release 1.0 and 1.1. The cause was in the bench, which counted the rises of the stopped divider's unknown output as register clock edges and so judged the register outputs before the register reset had acted. No unreset register reached a control output, so there is no design finding. The bench of the patched copy counts only clean rises (runs, Release 1.1.1).

@@ -140,7 +140,7 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - frozen DEF and netlist identical to release 1.0.1's, ECO DEF and netlist identical to the working build's
      - release_1_1.rst, handoff_sdc.rst
    * - content sums under sub-makes and ``make -n``: the cause of the release runs' extra ECO and extractions, repeated with stand-in commands, and the rebuilt working build
-     - de2aeea
+     - 73cce35
      - hand-off
      - as above
      - as above
@@ -149,3 +149,33 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - as above
      - frozen and ECO DEF and netlist unchanged
      - make_rebuild.rst
+   * - sign-off's bench, coverage, mutants, gate simulation, faults, RTL, structure and equivalence on the reworked bench of the patched copy (``eco_bench``, ``--only``, working build)
+     - 68ea9ce
+     - SIGNOFF PARTIAL, 10 of 10 passed
+     - as above
+     - as above
+     - as above
+     - as above
+     - as above
+     - synthesized netlist of the patched RTL unchanged
+     - release_1_1_1.rst
+   * - release 1.1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone (``release-1.1.1``), with the revision's every case in sign-off's bench, the assertions started after reset, the four-state and random-start bench runs and the fixed content sums
+     - b33dc39
+     - SIGNOFF PASS, 31 passed
+     - +14.5
+     - 0
+     - +6.85
+     - 33 nets rerouted, router 0 violations
+     - 0 judged
+     - frozen and ECO DEF and netlist identical to release 1.1's
+     - release_1_1_1.rst, make_rebuild.rst
+   * - CI in a fresh clone with an empty HOME (``bash .ci/run``), alone on the machine; 2,003 s beside the release run
+     - b33dc39
+     - routed, early and layout sign-off checks
+     - +14.5
+     - 0
+     - +6.85
+     - as above
+     - 0 router markers
+     - 1,392 s
+     - release_1_1_1.rst

@@ -6,6 +6,20 @@ It has about 79,000 standard cells with four estimation lanes.
 
 ![Layout of zamora_slm](runs/zamora_slm.png)
 
+## Release 1.1.1
+
+Release 1.1.1 is commit b33dc39, with release 1.1's layout and logic.
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it, with an empty build folder, rebuilt the release 1.0.1 database and the ECO byte for byte, passed every own check, and gave **SIGNOFF PASS** (31 passed) on signoff/zamora_slm_eco.toml, with `frozen` and the ECO's goals judged (run `release-1.1.1`, runs/release_1_1_1.rst).
+Nothing is open in signoff/pending.
+
+Against release 1.1 (commit 13fe166), release 1.1.1:
+
+- puts every case of revision 1.1 into sign-off's twelve bench runs, since a run can now take several cases in turn: each reset alone with `tx_loopback` set, accesses on the first edge after each reset, writes of the field during a slot and at its start, and `tx_loopback` under report stalls. The ECO's fault `loopback_no_reset` is now caught by sign-off's bench, and only the exact order of a write and a slot start is left to `make race`;
+- starts the RTL's assertions once the core reset has been high on two edges, so that none fires from a random power-up state, and counts only clean register clock rises in the testbench, so that its four-state runs pass. Both changes are in eco/rev_1_1.patch; the synthesized and routed netlists are unchanged;
+- adds `make bench-four-state` and `make bench-random` (every sign-off bench run in four states, and from three random starts and all ones), and runs `make race` from those starts;
+- fixes the cause of the extra ECO and extraction runs that sub-makes made in the release runs of 1.0.1 and 1.1 (runs/make_rebuild.rst): `make -n` of `signoff`, `handoff` and `eco` lists no stage on a full build, also after every committed file is touched;
+- names no tool in the Makefile.
+
 ## Release 1.1
 
 Release 1.1 is commit 13fe166: revision 1.1 of the RTL, made as a functional ECO on the routed database of release 1.0.1.
@@ -21,10 +35,10 @@ Against release 1.0.1 (commit f063d8a), release 1.1:
 
 ## Targets and results
 
-Every figure comes from run `release-1.1` on commit 13fe166: the sign-off command's report on the ECO's configuration, or an own check that `make signoff` ran on the ECO's results in the same build.
+Every figure comes from run `release-1.1.1` on commit b33dc39: the sign-off command's report on the ECO's configuration, or an own check that `make signoff` ran on the ECO's results in the same build. Each equals release 1.1's.
 Figures on SRAM paths, and the power and drop figures, rest on the fakeram views (typical-only timing, stated power) and are estimates.
 
-| Target | Specification | Measured (run `release-1.1`) | Status |
+| Target | Specification | Measured (run `release-1.1.1`) | Status |
 | --- | --- | --- | --- |
 | core clock | 709 ps (1.41 GHz), SS, 25 ps setup and 8 ps hold uncertainty | setup +14.5 ps at SS; hold +6.9 ps at FF (sign-off slack) | met |
 | divided and forwarded clock | 1,418 ps (705 MHz) | timed in both modes with no exception between the clocks (sign-off slack) | met |
@@ -49,10 +63,10 @@ Figures on SRAM paths, and the power and drop figures, rest on the fakeram views
 | ECO: frozen | ports, pins, pin order, outline, placement and clock tree of release 1.0.1, the new flop excepted | unchanged (sign-off frozen) | met |
 
 Closed: every target above, the hand-off views from the ECO's database and their read-back (runs/handoff_sdc.rst), equivalence of the ECO's netlist with the patched RTL, and the frozen flow's rebuild of release 1.0.1.
-runs/signoff.csv holds the ECO's figures under `zamora_slm_eco` from a whole run with `--record` on the same layout (run `eco_full`), and release 1.0.1's under `zamora_slm`.
-Open: nothing in signoff/pending. Not checked, or checked only in part (runs/release_1_1.rst, doc/integration.rst): SRAM layouts in DRC and LVS, capture-mode timing, fault coverage (no ATPG), dynamic drop; the cases of either reset with `tx_loopback` set and of writes racing slot starts run only in `make race` on the RTL, since sign-off's bench takes twelve runs; no mutant of the draw fell in the revision's logic.
+runs/signoff.csv holds the ECO's figures under `zamora_slm_eco` from a whole run with `--record` on the same layout (run `eco_full`, commit 357d5b3), and release 1.0.1's under `zamora_slm`; run `release-1.1.1` compared every figure with it, and none moved.
+Open: nothing in signoff/pending. Not checked, or checked only in part (runs/release_1_1_1.rst, doc/integration.rst): SRAM layouts in DRC and LVS, capture-mode timing, fault coverage (no ATPG), dynamic drop; the exact-cycle order of a write and a slot start, which only `make race` checks on the RTL; no mutant of the draw fell in the revision's logic; the ECO's database does not follow the content of flow/config.tcl.
 With the chip's feed points every 20 um per rail the drop falls to 0.71% and 0.65% (run `grid_feed20`, commit a6aa35d, runs/closure_pass.rst).
-CI (`make ci`) took 1,520 s in a fresh clone of commit 13fe166 with an empty HOME, beside the release run.
+CI (`make ci`) took 1,392 s in a fresh clone of commit b33dc39 with an empty HOME, and 2,003 s beside the release run.
 
 The RTL in rtl/ is frozen at commit cea9970; revision 1.1's RTL is that with eco/rev_1_1.patch applied.
 
@@ -76,10 +90,11 @@ The test command, which CI runs, is `make ci`.
 | `make handoff-1.0.1` | the same from the frozen database, as release 1.0.1, in build/handoff_1.0.1 |
 | `make picture` | the layout picture in runs/, of the ECO's database |
 | `make cases` | regenerates the test cases from the reference model |
-| `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; the latency bounds; equivalence of the routed netlist with the RTL; for revision 1.1 the bench on the patched copy, the ECO through routing and its equivalence, and the start and write order) |
+| `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; the latency bounds; equivalence of the routed netlist with the RTL; for revision 1.1 the bench on the patched copy, the ECO through routing and its equivalence, the start and write order, and the bench's runs in four states and from random starts) |
 | `make signoff` | rebuilds the frozen database, applies the revision 1.1 ECO, runs its own checks, the hand-off and its sign-off |
 | `make signoff-1.0.1` | the whole sign-off of the frozen database and every own check, as release 1.0.1 |
 | `make eco`, `make eco-checks`, `make eco-report` | the revision 1.1 ECO on the routed database, its own checks, and its changes and slack against the frozen database |
+| `make race`, `make bench-four-state`, `make bench-random` | on revision 1.1's RTL: the order of a write and a slot start, and every sign-off bench run in four states and from three random starts and all ones |
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools that tools/README.rst lists with their versions (synthesis, layout, simulation and equivalence).
 Open tools (OpenROAD, Yosys with read_slang, Verilator, KLayout) serve pictures, the GDS merge and our own reports.
