@@ -179,3 +179,13 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 router markers
      - 1,392 s
      - release_1_1_1.rst
+   * - ``make signoff-1.0.1`` in the build of ``release-1.1.1``: the frozen database's own checks, bad-input targets and hand-off, and its sign-off with release 1.0's bench
+     - b33dc39
+     - SIGNOFF PASS, 30 passed
+     - +14.5
+     - 0
+     - +6.95
+     - as release 1.0.1
+     - 0 judged
+     - frozen DEF and netlist release 1.0.1's
+     - release_1_1_1.rst

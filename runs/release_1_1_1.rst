@@ -181,6 +181,11 @@ Repeatability
 Both equal release 1.1's.
 The synthesized netlists of the frozen RTL and of the patched RTL kept MD5 e59200c89e51113d1adfdeac22856141 and a9fbbcddb67ea035d9d7248d08dbb0c4.
 
+Release 1.0.1 on the same commit
+--------------------------------
+
+In the build of this run, ``make signoff-1.0.1`` (4,830 s) passed every own check of the frozen database, with each bad-input target refused as it should be, and the hand-off from the frozen database, and gave ``SIGNOFF PASS zamora_slm: 30 passed`` with release 1.0's own bench of twelve runs (setup +14.5 ps, hold +6.95 ps, 79,075 synthesized cells), as release 1.0.1 did.
+
 CI
 --
 
@@ -193,6 +198,6 @@ Not run or not judged
 - DRC samples the die's windows; the SRAMs are black boxes in DRC and LVS, and their timing and power are the fakeram views' (estimates). There is no capture-mode timing, no ATPG, and only static drop.
 - None of the 50 mutants that sign-off drew lies in the revision's logic; the three planted faults stand in for it.
 - The exact-cycle order of a write and a slot start is checked only by ``make race`` on the RTL.
-- The bad-input targets of the clock report, cell shares, scan shift, four-state reset check, latency bounds and equivalence were not repeated on the ECO in this run; they ran in CI.
+- The bad-input targets of the clock report, cell shares, scan shift, four-state reset check, latency bounds and equivalence ran on the frozen database in ``make signoff-1.0.1`` and in CI, not on the ECO.
 - The ECO's database does not follow the content of flow/config.tcl, which its script reads; a change there redoes the frozen stages but not the ECO.
 - The failures of the new checks on bad input (release 1.1's sources) were run once in the working build, not in this run.

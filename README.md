@@ -10,6 +10,7 @@ It has about 79,000 standard cells with four estimation lanes.
 
 Release 1.1.1 is commit b33dc39, with release 1.1's layout and logic.
 `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it, with an empty build folder, rebuilt the release 1.0.1 database and the ECO byte for byte, passed every own check, and gave **SIGNOFF PASS** (31 passed) on signoff/zamora_slm_eco.toml, with `frozen` and the ECO's goals judged (run `release-1.1.1`, runs/release_1_1_1.rst).
+`make signoff-1.0.1` in the same build still gave SIGNOFF PASS (30 passed) for release 1.0.1 with its own bench.
 Nothing is open in signoff/pending.
 
 Against release 1.1 (commit 13fe166), release 1.1.1:
