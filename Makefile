@@ -72,15 +72,17 @@ eco_sums = $(foreach file,$(1),$(call eco_sum,$(file)))
 $(ECO_SUMS)/%.sum: FORCE
 	+$(call take_sum,/$*,md5sum /$*)
 
-# Settings are summed by section of flow/config.tcl, so that a stage follows only its own.
-sections_synth = COMMON,SYNTHESIS
-sections_floorplan = COMMON,FLOORPLAN,POWER GRID,SCAN
-sections_place = COMMON,PLACEMENT,SCAN,REPAIR
-sections_cts = COMMON,CLOCK TREE,REPAIR
-sections_route = COMMON,ROUTING,REPAIR
-sections_final = COMMON,FINISH
-sections_ir = COMMON,POWER GRID
-sections_views = COMMON
+# Settings are summed by section of flow/config.tcl, so that a stage follows only
+# its own. The last section reads a derivative's own settings, which every stage follows.
+sections_synth = COMMON,SYNTHESIS,DERIVATIVE
+sections_floorplan = COMMON,FLOORPLAN,POWER GRID,SCAN,DERIVATIVE
+sections_place = COMMON,PLACEMENT,SCAN,REPAIR,DERIVATIVE
+sections_cts = COMMON,CLOCK TREE,REPAIR,DERIVATIVE
+sections_route = COMMON,ROUTING,REPAIR,DERIVATIVE
+sections_final = COMMON,FINISH,DERIVATIVE
+sections_ir = COMMON,POWER GRID,DERIVATIVE
+sections_views = COMMON,DERIVATIVE
+sections_eco = COMMON,REPAIR,ROUTING,FINISH,DERIVATIVE
 
 section_sum = awk -v want="$(sections_$*)" 'BEGIN { split(want, names, ",") } /^\# [A-Z][A-Z ]*$$/ { section = substr($$0, 3) } { for (i in names) if (section == names[i]) print }' flow/config.tcl | md5sum
 
@@ -88,12 +90,13 @@ $(SUMS)/settings.%.sum: FORCE
 	+$(call take_sum,flow/config.tcl,$(section_sum))
 
 # RUN A LAYOUT STAGE
+# $(1) stage, $(2) flow folder, $(3) variables that the stage's command is given, $(4) name of the layout
 define layout_stage
-	@mkdir -p $(FLOW)/logs
-	@echo "$(1): started"
+	@mkdir -p $(2)/logs
+	@echo "$(strip $(4) $(1)): started"
 	@start=$$(date +%s); \
-	$(LAYOUT) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 || { tail -30 $(FLOW)/logs/$(1).log; echo "$(1): failed, see $(FLOW)/logs/$(1).log"; exit 1; }; \
-	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW)/logs/$(1).time
+	$(3) $(LAYOUT) flow/$(1).tcl > $(2)/logs/$(1).log 2>&1 || { tail -30 $(2)/logs/$(1).log; echo "$(strip $(4) $(1)): failed, see $(2)/logs/$(1).log"; exit 1; }; \
+	echo "$(strip $(4) $(1)): $$(( $$(date +%s) - start )) s" | tee $(2)/logs/$(1).time
 endef
 
 # SYNTHESIS
@@ -109,53 +112,63 @@ $(NETLIST): $(call sums,$(RTL) $(wildcard rtl/*.svh) $(SDC) tools/synth.tcl tool
 # LAYOUT
 common = flow/common.tcl tools/tools.mk tools/layout_options.tcl $(SDC)
 
-floorplan: $(FLOW)/floorplan.odb
-$(call sum,$(NETLIST)): $(NETLIST)
-$(FLOW)/floorplan.odb: $(call sums,$(NETLIST) $(common) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl) $(SUMS)/settings.floorplan.sum
-	$(call layout_stage,floorplan)
+# The stages of one layout, from a netlist to the final database and its
+# parasitics, each redone when the sum of one of its inputs changes.
+# $(1) flow folder, $(2) sums folder, $(3) netlist, $(4) files that every stage
+# also follows, $(5) variables that each stage's command is given, $(6) name
+define layout_rules
+$(2)$(abspath $(3)).sum: $(3)
+$(1)/floorplan.odb: $(foreach file,$(3) $(common) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(4),$(2)$(abspath $(file)).sum) $(2)/settings.floorplan.sum
+	$$(call layout_stage,floorplan,$(1),$(5),$(6))
 
-place: $(FLOW)/place.odb
-$(call sum,$(FLOW)/floorplan.odb): $(FLOW)/floorplan.odb
-$(FLOW)/place.odb: $(call sums,$(FLOW)/floorplan.odb $(common) flow/place.tcl flow/scan.tcl) $(SUMS)/settings.place.sum
-	$(call layout_stage,place)
+$(2)$(abspath $(1)/floorplan.odb).sum: $(1)/floorplan.odb
+$(1)/place.odb: $(foreach file,$(1)/floorplan.odb $(common) flow/place.tcl flow/scan.tcl $(4),$(2)$(abspath $(file)).sum) $(2)/settings.place.sum
+	$$(call layout_stage,place,$(1),$(5),$(6))
 
-cts: $(FLOW)/cts.odb
-$(call sum,$(FLOW)/place.odb): $(FLOW)/place.odb
-$(FLOW)/cts.odb: $(call sums,$(FLOW)/place.odb $(common) flow/cts.tcl) $(SUMS)/settings.cts.sum
-	$(call layout_stage,cts)
+$(2)$(abspath $(1)/place.odb).sum: $(1)/place.odb
+$(1)/cts.odb: $(foreach file,$(1)/place.odb $(common) flow/cts.tcl $(4),$(2)$(abspath $(file)).sum) $(2)/settings.cts.sum
+	$$(call layout_stage,cts,$(1),$(5),$(6))
 
-route: $(FLOW)/route.odb
-$(call sum,$(FLOW)/cts.odb): $(FLOW)/cts.odb
-$(FLOW)/route.odb: $(call sums,$(FLOW)/cts.odb $(common) flow/route.tcl) $(SUMS)/settings.route.sum
-	$(call layout_stage,route)
+$(2)$(abspath $(1)/cts.odb).sum: $(1)/cts.odb
+$(1)/route.odb: $(foreach file,$(1)/cts.odb $(common) flow/route.tcl $(4),$(2)$(abspath $(file)).sum) $(2)/settings.route.sum
+	$$(call layout_stage,route,$(1),$(5),$(6))
 
-final: $(FLOW)/final.odb
-$(call sum,$(FLOW)/route.odb): $(FLOW)/route.odb
-$(FLOW)/final.odb: $(call sums,$(FLOW)/route.odb $(common) flow/finish.tcl flow/gds_merge.py) $(SUMS)/settings.final.sum
-	$(call layout_stage,finish)
+$(2)$(abspath $(1)/route.odb).sum: $(1)/route.odb
+$(1)/final.odb: $(foreach file,$(1)/route.odb $(common) flow/finish.tcl flow/gds_merge.py $(4),$(2)$(abspath $(file)).sum) $(2)/settings.final.sum
+	$$(call layout_stage,finish,$(1),$(5),$(6))
 
 # PARASITICS
 # Every timing session after the flow reads this SPEF: the hand-off, its views,
 # the clock report and the read-back. It is extracted from the final DEF as
 # sign-off extracts, by OpenROAD, which cannot read the router's database.
-extract: $(FLOW)/final.spef
-$(call sum,$(FLOW)/final.odb): $(FLOW)/final.odb
-$(FLOW)/final.spef: $(call sums,$(FLOW)/final.odb flow/extract.tcl) $(SUMS)/settings.final.sum
-	@mkdir -p $(FLOW)/logs
-	@echo "extract: started"
-	@start=$$(date +%s); \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(FLOW)/logs/extract.log 2>&1 || { tail -20 $(FLOW)/logs/extract.log; echo "extract: failed, see $(FLOW)/logs/extract.log"; exit 1; }; \
-	echo "extract: $$(( $$(date +%s) - start )) s" | tee $(FLOW)/logs/extract.time
+$(2)$(abspath $(1)/final.odb).sum: $(1)/final.odb
+$(1)/final.spef: $(foreach file,$(1)/final.odb flow/extract.tcl $(4),$(2)$(abspath $(file)).sum) $(2)/settings.final.sum
+	@mkdir -p $(1)/logs
+	@echo "$(strip $(6) extract): started"
+	@start=$$$$(date +%s); \
+	$(5) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(1)/logs/extract.log 2>&1 || { tail -20 $(1)/logs/extract.log; echo "$(strip $(6) extract): failed, see $(1)/logs/extract.log"; exit 1; }; \
+	echo "$(strip $(6) extract): $$$$(( $$$$(date +%s) - start )) s" | tee $(1)/logs/extract.time
 
-# IR ESTIMATE AND FEED POINTS
+# IR ESTIMATE
 # The flow's own drop estimate at each feed pitch; it also places the feed
 # points that sign-off takes, which feed-points writes into signoff/.
-ir-estimate: $(FLOW)/reports/ir_drop.txt
-$(call sum,$(FLOW)/final.spef): $(FLOW)/final.spef
-$(FLOW)/reports/ir_drop.txt: $(call sums,$(FLOW)/final.odb $(FLOW)/final.spef $(common) flow/ir_estimate.tcl) $(SUMS)/settings.ir.sum
-	$(call layout_stage,ir_estimate)
-	@cat $@
+$(2)$(abspath $(1)/final.spef).sum: $(1)/final.spef
+$(1)/reports/ir_drop.txt: $(foreach file,$(1)/final.odb $(1)/final.spef $(common) flow/ir_estimate.tcl $(4),$(2)$(abspath $(file)).sum) $(2)/settings.ir.sum
+	$$(call layout_stage,ir_estimate,$(1),$(5),$(6))
+	@cat $$@
+endef
 
+$(eval $(call layout_rules,$(FLOW),$(SUMS),$(NETLIST),,,))
+
+floorplan: $(FLOW)/floorplan.odb
+place: $(FLOW)/place.odb
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
+final: $(FLOW)/final.odb
+extract: $(FLOW)/final.spef
+ir-estimate: $(FLOW)/reports/ir_drop.txt
+
+# FEED POINTS
 feed-points: $(FLOW)/reports/ir_drop.txt
 	$(CHECK_PYTHON) scripts/feed_points.py $(FLOW)/reports signoff
 
@@ -361,7 +374,10 @@ $(ECO_NETLIST): $(call eco_sums,$(ECO_RTL) $(wildcard rtl/*.svh) $(SDC) tools/sy
 # DEF, netlist and GDS. The SPEF is extracted from its DEF as for the frozen flow.
 eco: $(ECO_FLOW)/final.spef
 $(call eco_sum,$(FLOW)/final.odb): $(FLOW)/final.odb
-$(ECO_FLOW)/final.odb: $(call eco_sums,$(FLOW)/final.odb $(common) flow/eco.tcl flow/gds_merge.py)
+$(ECO_SUMS)/settings.%.sum: FORCE
+	+$(call take_sum,flow/config.tcl,$(section_sum))
+
+$(ECO_FLOW)/final.odb: $(call eco_sums,$(FLOW)/final.odb $(common) flow/eco.tcl flow/gds_merge.py) $(ECO_SUMS)/settings.eco.sum
 	@test -f $(FLOW)/final.odb || { echo "eco: no $(FLOW)/final.odb; build the frozen flow first"; exit 1; }
 	@mkdir -p $(ECO_FLOW)/logs
 	@echo "eco: started"
@@ -370,7 +386,7 @@ $(ECO_FLOW)/final.odb: $(call eco_sums,$(FLOW)/final.odb $(common) flow/eco.tcl 
 	  { tail -30 $(ECO_FLOW)/logs/eco.log; echo "eco: failed, see $(ECO_FLOW)/logs/eco.log"; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/logs/eco.time
 
-$(ECO_FLOW)/final.spef: $(call eco_sums,$(ECO_FLOW)/final.odb flow/extract.tcl)
+$(ECO_FLOW)/final.spef: $(call eco_sums,$(ECO_FLOW)/final.odb flow/extract.tcl) $(ECO_SUMS)/settings.eco.sum
 	@echo "eco extract: started"
 	@start=$$(date +%s); \
 	FLOW_BUILD=$(ECO_FLOW) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(ECO_FLOW)/logs/extract.log 2>&1 || \
@@ -463,3 +479,33 @@ $(ECO_REPORTS)/timing_%.txt: FORCE
 	TIMING_CORNER=$$corner TIMING_NETLIST=$$folder/final.v TIMING_SPEF=$$folder/final.spef TIMING_THREADS=$(CHECK_THREADS) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/eco_timing.tcl > $(ECO_REPORTS)/timing_$*.log 2>&1 || { tail -20 $(ECO_REPORTS)/timing_$*.log; exit 1; }; \
 	$(report_lines) $(ECO_REPORTS)/timing_$*.log | sed -n '/slack at the/,$$p' > $@
+
+# COMPACT DERIVATIVE
+# zamora_slm_compact lays out revision 1.1's synthesized netlist again in a
+# smaller outline, under build/compact. Its own settings (flow/compact.tcl) are
+# read after the shared ones, and it keeps sums of its own, so that a change of
+# its settings asks for no stage of the released databases, while a change of a
+# shared setting or script asks for both.
+COMPACT = $(BUILD)/compact
+COMPACT_FLOW = $(COMPACT)/flow
+COMPACT_SUMS = $(COMPACT)/sums
+COMPACT_SETTINGS = flow/compact.tcl
+COMPACT_ENV = FLOW_BUILD=$(COMPACT_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) NETLIST=$(ECO_NETLIST)
+
+$(COMPACT_SUMS)/%.sum: FORCE
+	+$(call take_sum,/$*,md5sum /$*)
+
+$(COMPACT_SUMS)/settings.%.sum: FORCE
+	+$(call take_sum,flow/config.tcl,$(section_sum))
+
+$(eval $(call layout_rules,$(COMPACT_FLOW),$(COMPACT_SUMS),$(ECO_NETLIST),$(COMPACT_SETTINGS),$(COMPACT_ENV),compact))
+
+.PHONY: compact-flow compact-place compact-feed-points
+
+compact-place: $(COMPACT_FLOW)/place.odb
+compact-flow: $(COMPACT_FLOW)/final.odb $(COMPACT_FLOW)/final.spef
+
+# The compact's feed points, in a folder of their own under signoff/.
+compact-feed-points: $(COMPACT_FLOW)/reports/ir_drop.txt
+	@mkdir -p signoff/compact
+	$(CHECK_PYTHON) scripts/feed_points.py $(COMPACT_FLOW)/reports signoff/compact

@@ -55,7 +55,15 @@ set row_height 0.270
 set core_rows 828
 set core_sites 6209
 set core_margin 1.08                     ;# die edge to core, 4 rows
+# Targets of the floorplan check: the fixed outline, and a starting
+# utilization that leaves the netlist room to grow.
+set outline_target {
+  rows 828 sites 6209 core {335.286 223.560} die {337.446 225.720}
+  start_max 0.650
+}
 set pin_channel 12.0                     ;# between the pin edges of a macro pair
+set table_channel 12.0                   ;# east of the peer-ID table, the only pins that face it
+set peer_channel 12.0                    ;# west of each peer-state bank, the only pins that face it
 set stack_gap 1.08                       ;# between stacked banks, for the router to reach their corner pins
 set keepout_size 20.0
 set keepout_x_share [expr {1.0 / 3.0}]
@@ -87,6 +95,10 @@ set upper_strap_pitch 6.0
 
 # PLACEMENT
 set place_density 0.62
+# Width of a ring of lower cell density around the keep-out in the global
+# placements, and that density in percent: none.
+set keepout_ring 0.0
+set keepout_ring_density 100
 set place_seed 1
 
 # SCAN
@@ -120,3 +132,8 @@ set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set rc_rules $platform/rcx_patterns.rules
 set klayout_tech $platform/KLayout/asap7.lyt
+
+# DERIVATIVE
+# A derivative layout's own settings follow the shared ones: a file named by
+# FLOW_SETTINGS, read last, changes only the stages of the layout built with it.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }

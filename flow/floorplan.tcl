@@ -10,7 +10,7 @@ link_design $design
 read_constraints 0
 
 # CORE SIZE
-# The outline is fixed (flow/config.tcl); the utilization that it gives the
+# The outline is set in the settings; the utilization that it gives the
 # netlist read here is reported.
 set block [ord::get_db_block]
 proc um {dbu} { ord::dbu_to_microns $dbu }
@@ -76,7 +76,7 @@ set table_width [um [[[lindex $peer_table 0] getMaster] getWidth]]
 foreach row {south north} half {0 1} {
   set x $core_x
   if {$row eq "north"} { place_column north $x east $peer_table }
-  set x [expr {$x + $table_width + $pin_channel}]
+  set x [expr {$x + $table_width + $table_channel}]
   for {set pair 0} {$pair < 4} {incr pair} {
     set first [expr {8 * $half + 2 * $pair}]
     set x [place_column $row $x east [list [lindex $re_banks $first]]]
@@ -89,9 +89,9 @@ foreach row {south north} half {0 1} {
     set x [expr {$x + $pin_channel}]
     set x [place_column $row $x west [lrange $state_banks $first+2 $first+3]]
   }
-  set x [expr {$x + $pin_channel}]
+  set x [expr {$x + $peer_channel}]
   set x [place_column $row $x west [list [lindex $peer_banks $half]]]
-  if {$x > $core_right} { error "floorplan: the $row row ends at $x um, past the core edge at $core_right um" }
+  if {$x > $core_right + 0.001} { error "floorplan: the $row row ends at $x um, past the core edge at $core_right um" }
 }
 
 # KEEP-OUT

@@ -31,34 +31,53 @@ set core_height [expr {[um [$core yMax]] - $core_y}]
 set middle_y [expr {$core_y + $core_height / 2}]
 
 # SETTINGS
+# The outline targets come with the settings (outline_target): release 1.1's
+# fixed outline, or a derivative's rows, sites, aspect, die area and utilization.
+set target [dict merge {aspect 0 die_area_max 0 start_min 0 start_max 1} $outline_target]
 check settings {
-  if {$core_rows != 828 || $core_sites != 6209} { fail "core is set to $core_rows rows of $core_sites sites, not the fixed 828 of 6209" }
+  if {$core_rows != [dict get $target rows] || $core_sites != [dict get $target sites]} {
+    fail "core is set to $core_rows rows of $core_sites sites, not the [dict get $target rows] of [dict get $target sites] of the target"
+  }
   if {$scan_chains != 16} { fail "$scan_chains scan chains are set, not 16" }
   if {$top_signal_layer ne "M7" || [lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
     fail "signal routing is set to end at $top_signal_layer ($signal_layers, clocks $clock_layers), not M7"
   }
-  if {$keepout_layers ne {M1 M2 M3 M4} || $keepout_size != 20.0} { fail "keep-out is set to $keepout_size um on $keepout_layers" }
-  pass "settings: fixed core of 828 rows by 6209 sites, 16 chains, signals up to M7, keep-out 20 um on M1 to M4"
+  if {$keepout_layers ne {M1 M2 M3 M4} || $keepout_size != 20.0 || abs($keepout_x_share - 1.0 / 3) > 1e-9} { fail "keep-out is set to $keepout_size um on $keepout_layers at $keepout_x_share of the width" }
+  pass "settings: core of $core_rows rows by $core_sites sites, 16 chains, signals up to M7, keep-out 20 um on M1 to M4 a third of the way in"
 }
 
 # OUTLINE AND UTILIZATION
-# The outline is fixed; the netlist's starting utilization is reported, and
-# fails only where the netlist no longer fits the frozen outline's margin.
+# The core and die must be the target's. The starting utilization, by the
+# synthesized cells and the macros as the floorplan stage reads them, must lie
+# within the target's bounds; a target aspect must hold within one site and one
+# row of rounding, and a target die area must not be exceeded.
 check outline {
+  lassign [dict get $target core] want_width want_height
+  lassign [dict get $target die] want_die_width want_die_height
   set aspect [expr {$core_width / $core_height}]
-  if {abs($core_width - 335.286) > 0.001 || abs($core_height - 223.560) > 0.001} {
-    fail "core is [format %.3f $core_width] x [format %.3f $core_height] um, not 335.286 x 223.560"
+  if {abs($core_width - $want_width) > 0.001 || abs($core_height - $want_height) > 0.001} {
+    fail "core is [format %.3f $core_width] x [format %.3f $core_height] um, not $want_width x $want_height"
   }
   set die_width [expr {[um [$die xMax]] - [um [$die xMin]]}]
   set die_height [expr {[um [$die yMax]] - [um [$die yMin]]}]
-  if {abs($die_width - 337.446) > 0.001 || abs($die_height - 225.720) > 0.001} {
-    fail "die is [format %.3f $die_width] x [format %.3f $die_height] um, not 337.446 x 225.720"
+  if {abs($die_width - $want_die_width) > 0.001 || abs($die_height - $want_die_height) > 0.001} {
+    fail "die is [format %.3f $die_width] x [format %.3f $die_height] um, not $want_die_width x $want_die_height"
+  }
+  set die_area [expr {$die_width * $die_height}]
+  if {[dict get $target die_area_max] > 0 && $die_area > [dict get $target die_area_max]} {
+    fail "die area [format %.1f $die_area] um2 is over [dict get $target die_area_max]"
+  }
+  if {[dict get $target aspect] > 0} {
+    set want [dict get $target aspect]
+    set rounding [expr {$want * $row_height / $core_height + 0.054 / $core_height}]
+    if {abs($aspect - $want) > $rounding} { fail "core aspect [format %.4f $aspect] is not $want within the grid's rounding of [format %.4f $rounding]" }
   }
   set record [open $record_file]
   set figures [dict create {*}[string map {\n " "} [read $record]]]
   close $record
   set start [expr {([dict get $figures cell_area_um2] + [dict get $figures macro_area_um2]) / ($core_width * $core_height)}]
-  if {$start > 0.65} { fail "starting utilization [format %.1f [expr {100 * $start}]]% is over 65%" }
+  if {$start > [dict get $target start_max]} { fail "starting utilization [format %.2f [expr {100 * $start}]]% is over [expr {100 * [dict get $target start_max]}]%" }
+  if {$start < [dict get $target start_min]} { fail "starting utilization [format %.2f [expr {100 * $start}]]% is under [expr {100 * [dict get $target start_min]}]%" }
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -66,8 +85,8 @@ check outline {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set placed [expr {$area / ($core_width * $core_height)}]
-  pass [format "die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um (aspect %.3f), starting utilization %.1f%%, placed %.1f%%" \
-    $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height $aspect [expr {100 * $start}] [expr {100 * $placed}]]
+  pass [format "die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um (aspect %.4f), starting utilization %.2f%%, placed %.1f%%" \
+    $die_width $die_height $die_area $core_width $core_height $aspect [expr {100 * $start}] [expr {100 * $placed}]]
 }
 
 # KEEP-OUT
@@ -81,7 +100,10 @@ check keep-out {
     expr {[$rect xMin] <= $low_x + 500 && [$rect yMin] <= $low_y + 500 && [$rect xMax] >= $high_x - 500 && [$rect yMax] >= $high_y - 500}
   }
   set placement 0
-  foreach blockage [$block getBlockages] { if {[covers [$blockage getBBox]]} { set placement 1 } }
+  # A blockage of lower density around it does not count.
+  foreach blockage [$block getBlockages] {
+    if {[covers [$blockage getBBox]] && [$blockage getMaxDensity] == 0 && ![$blockage isSoft]} { set placement 1 }
+  }
   if {!$placement} { fail "no placement blockage covers the keep-out at $box" }
   foreach layer $keepout_layers {
     set found 0
@@ -156,13 +178,16 @@ check macros {
       if {$distance >= 0 && $distance < $gap} { set gap $distance; set nearest $other }
     }
     if {$nearest eq ""} { fail "[$inst getName] has no macro across its pin channel"; continue }
-    if {abs([um $gap] - $pin_channel) > 1.0} { fail "[$inst getName] has a pin channel of [um $gap] um"; continue }
+    # The peer-ID table and the peer-state banks face channels of their own width.
+    set master [[$inst getMaster] getName]
+    set want [expr {$master eq $peer_table_master ? $table_channel : [string match *g_ps* [$inst getName]] ? $peer_channel : $pin_channel}]
+    if {abs([um $gap] - $want) > 0.5} { fail "[$inst getName] has a pin channel of [um $gap] um, not $want"; continue }
     incr channels
     if {[lindex $nearest 2] ne $side} { incr pairs }
   }
   set pairs [expr {$pairs / 2}]
   if {$pairs != 16} { fail "$pairs facing macro pairs, not 16" }
-  if {$channels == [llength $macros] && $pairs == 16} { pass "35 macros in two rows, 16 facing pairs, every pin edge on a [format %.0f $pin_channel] um channel, clock pins towards the band" }
+  if {$channels == [llength $macros] && $pairs == 16} { pass "35 macros in two rows, 16 facing pairs, every pin edge on its channel ($pin_channel um between pairs, $table_channel um at the peer-ID table, $peer_channel um at the peer-state banks), clock pins towards the band" }
 }
 
 # SCAN CHAINS
