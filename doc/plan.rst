@@ -552,3 +552,187 @@ The ``[frozen]`` table starts from the final DEF that make rebuilds for release 
 It keeps ``ports``, ``pins``, ``pin_order`` and ``outline``, which the ECO does not change, and ``placement`` and ``clock_tree``, with ``except`` entries for the new flop (a new sink on ``clknet_leaf_2_net9336``) and any cell that the ECO resizes, adds beside a start cell or has to move, each with its reason.
 It cannot keep ``logic`` or ``netlist`` (a functional change) or ``base_layers`` (new cells and fill).
 The ECO configuration's synthesized netlist (``files.synth``) is a synthesis of the patched copy with the frozen synthesis script, so that equivalence compares the ECO's netlist with the revised RTL.
+
+Compact derivative
+------------------
+
+The block is built twice into the modem, and its 35 SRAMs fill 47% of release 1.1's core, so release 1.2 adds a derivative with a smaller outline, ``zamora_slm_compact``.
+It takes revision 1.1's RTL, testbench, constraints and targets unchanged, and lays out revision 1.1's synthesized netlist again from the floorplan on.
+Its settings are those of the released flow with the values in ``flow/compact.tcl`` read last, and it builds under ``build/compact``.
+Its sign-off configuration adds a goal of at most 66,800 um2 of die area.
+
+Outline
+~~~~~~~
+
+Revision 1.1's synthesized cells (11,767.4 um2, as the floorplan stage reads them) and the macros (35,463.1 um2) must fill at least 72.0% of a 3:2 core, so the core can be at most 65,598 um2.
+The site grid (0.054 by 0.270 um) rounds a 3:2 core of that size down to 774 rows of 5,805 sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Release 1.1
+     - Compact
+   * - Rows by sites
+     - 828 by 6,209
+     - 774 by 5,805
+   * - Core
+     - 335.286 by 223.560 um (74,956.5 um2)
+     - 313.470 by 208.980 um (65,509.0 um2)
+   * - Die, 1.08 um margin
+     - 337.446 by 225.720 um (76,168.3 um2)
+     - 315.630 by 211.140 um (66,642.1 um2)
+   * - Core aspect
+     - 1.4998
+     - 1.5000
+   * - Starting utilization
+     - 63.0%
+     - 72.1%
+   * - Band between the macro rows
+     - 53.40 um
+     - 38.86 um
+
+A smaller core would meet both targets too. We take the largest, which leaves the logic the most room.
+
+Macros
+~~~~~~
+
+The arrangement is release 1.1's, since it already follows the data flow.
+The RE banks stand in the west half of both rows, next to the RE stream's pins, and the lanes in the band read them.
+The channel-state banks stand two high east of them, beside the state update, and the peer-state banks close both rows at the east end, next to the SINR engine and the report pins.
+The peer-ID table keeps the north-west corner, next to the SCI pins.
+Every fakeram has its pins on its west edge (M4), so each pair of columns faces one channel, one of the two mirrored, and the north row is flipped so that the clock pins face the band.
+
+A row holds the table's column (8.36 um), 13 bank columns of 16.72 um and the channels between them.
+At release 1.1's 12 um for every channel that is 321.72 um, 8.25 um more than the compact core is wide.
+The pair channels keep their 12 um. The two channels that face the pins of one edge only give up the rest.
+
+.. list-table:: Channels, each 84 to 85 um long
+   :header-rows: 1
+
+   * - Channel
+     - Count
+     - Width
+     - Pins facing it
+     - Vertical tracks
+   * - RE bank pair
+     - 8
+     - 12.0 um
+     - 534
+     - 491
+   * - Channel-state stack pair
+     - 4
+     - 12.0 um
+     - 556
+     - 491
+   * - West of a peer-state bank
+     - 2
+     - 8.25 um
+     - 139
+     - 336
+   * - East of the peer-ID table
+     - 1
+     - 7.5 um
+     - 75
+     - 306
+
+The vertical tracks are those of M3, M5 and M7 across the width, less the share that the M5 and M7 straps take and the global router's adjustments (0.4 on M3, 0.2 on M5 and M7).
+A pair channel has 8% fewer tracks than pins, as in release 1.1, which routed clean.
+The pins need not all leave along the channel, since M5 to M7 pass over the banks, which block only M1 to M4.
+The single-edge channels keep more than twice the tracks that their pins need, and each stays wide enough for the five or so hold buffers that an SRAM input can take.
+The peer-state banks then end flush with the core's east edge, so no strip of rows too narrow for taps is left there.
+The south row's west pocket, under the table's place, is 15.86 um wide.
+
+Band and regions
+~~~~~~~~~~~~~~~~
+
+Most of the logic lies in the band, in data-flow order as in release 1.1: ingest and scheduler at the west pins, crossbar and lanes in the west half, the state update between the channel-state banks, the SINR engine and report at the east edge.
+The placer also fills the channels, and fills them twice as densely as in release 1.1.
+The table gives the free area of each region (without macros, their 1 um halos and the keep-out) against the area of the cells placed there, from ``scripts/floorplan_regions.tcl`` on the placed DEF of release 1.1's flow and of the compact's second trial (the first with the ring below).
+
+.. list-table:: Cells against free area after placement
+   :header-rows: 1
+
+   * - Region
+     - Release 1.1 free
+     - Release 1.1 cells
+     - Compact free
+     - Compact cells
+   * - Band
+     - 17,355 um2
+     - 9,388 um2 (54%)
+     - 11,630 um2
+     - 6,539 um2 (56%)
+   * - 12 pair channels
+     - 10,204 um2
+     - 3,028 um2 (30%)
+     - 10,204 um2
+     - 5,062 um2 (50%)
+   * - Single-edge channels, pockets and the space beside short columns
+     - 8,307 um2
+     - 1,361 um2 (16%)
+     - 4,678 um2
+     - 2,342 um2 (50%)
+   * - Whole core
+     - 35,865 um2
+     - 13,777 um2 (38.4%)
+     - 26,509 um2
+     - 13,941 um2 (52.6%)
+
+The global placement target stays at 0.62, above every region's share, so the placer spreads the cells by timing and wire length rather than by density.
+
+Keep-out
+~~~~~~~~
+
+The keep-out stays 20 by 20 um on the midline a third of the way in from the west edge of the core, at 95.57 to 115.57 um in both x and y, with a placement blockage and M1 to M4 routing blockages.
+It lies in the band over the back-to-back edges of the second and third RE bank pairs, clear of every channel mouth.
+The band leaves 9.4 um above and below it, against 16.7 um in release 1.1.
+In release 1.1's last global route and in the first compact trial, the router's remaining overflow lay along the keep-out's edges, where wires on M2 to M4 turn round it.
+The compact's global placements therefore hold the cells to half density in a 6 um ring around the keep-out.
+The ring is removed after them, because the row ends and taps beside the keep-out lie in it and a legal placement has no fixed cell under a blockage.
+
+Pins
+~~~~
+
+Pins stay where release 1.1 puts them, each edge's pins moving with the outline.
+On the west and east edges they stay in the band, 2 um clear of the macro rows, from 87.08 to 124.06 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span
+     - Pitch (release 1.1)
+   * - West
+     - ``clk`` on the midline, ``rst_n``, RE stream, SCI link: 200
+     - 36.98 um on M4
+     - 0.185 um (0.258 um)
+   * - East
+     - report stream, AXI4-Lite, ``axil_clk``, ``axil_rst_n``: 168
+     - 36.98 um on M4
+     - 0.220 um (0.307 um)
+   * - North
+     - timer, ``scan_en``, ``test_mode``, scan inputs and outputs: 43
+     - 313.47 um on M5
+     - 7.3 um
+
+The west edge's pitch is still about four M4 tracks a pin.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in release 1.1: SLVT buffers, M5 for the estimate, and the SRAMs' clock pins hung after the tree on copies of the nearest ungated leaf buffer.
+Every SRAM's clock pin faces the band, at most 85 um from it, so no SRAM clock leaf is longer than in release 1.1.
+The core is 22 um narrower and 15 um lower, so the insertion should fall a little.
+Skew must stay within 60 ps over flops and SRAM clock pins, and insertion within 380 ps (450 ps on ``clk_div2``), on the SPEF extracted as sign-off extracts.
+
+Power grid
+~~~~~~~~~~
+
+The straps are release 1.1's: M5 and M6 every 2.7 um, M7 every 5.4 um, M8 and M9 1.8 um wide at 6 um a pair.
+The feed points follow the same rule on the smaller grid, one a rail every 40 um in x and y with VSS offset by half a pitch (``signoff/compact/feed_40um.toml``, 40 points on each rail against 54 and 40 in release 1.1).
+The same power flows through 12% less area, so the drop rises.
+The flow's vectorless estimate gave release 1.1 2.53% on VDD and 2.47% on VSS, where sign-off measured 1.13% and 1.69%.
+For the first compact layout it gives 2.36% on VDD and 3.04% on VSS, the worst VSS drop in the south-west pocket, the region farthest from a VSS feed point (the first lies at 33.1, 31.1 um).
+At release 1.1's ratio that is about 2.1% at sign-off, within the 3% limit, and sign-off's figure decides.
