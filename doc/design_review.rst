@@ -166,3 +166,48 @@ The findings are in the specification, the test plan and the ECO plan.
      - ``tx_loopback`` (strobe 0xF with junk); integration notes, section Release 1.1 against release 1.0.1
 
 The four-state runs of the main bench failed at power-up on release 1.0 and 1.1. The cause was in the bench, which counted the rises of the stopped divider's unknown output as register clock edges and so judged the register outputs before the register reset had acted. No unreset register reached a control output, so there is no design finding. The bench of the patched copy counts only clean rises (runs, Release 1.1.1).
+
+Compact derivative
+------------------
+
+The compact derivative's floorplan plan (Zamora-SLM plan, section Compact derivative) was reviewed before its layout of record, against the requirements, the compact's settings and flow scripts, the second trial layout under ``build/compact/flow`` and the partial sign-off run ``compact_try1`` on it.
+Several suspicions did not hold.
+The narrowed channels and the band routed with no router violation, the keep-out ring stays at 26% logic after it is removed, every row segment beside a macro ends in a tap and sign-off's placement check passes.
+The tree reaches 300.4 ps at most (SRAM clock pins 270.8 to 300.4 ps, flops 261.3 to 296.5 ps at SS), and hold cells take 0.9% of the cell area.
+In ``compact_try1`` setup is +26.6 ps at SS and hold +6.8 ps at FF in both modes, the worst hold being into ``u_state.g_ps[0]`` (``addr_in[1]``).
+The rows below are what did not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RC-1
+     - medium
+     - The plan scales the flow's VSS estimate by release 1.1's ratio to about 2.1% in the south-west pocket. Sign-off reads otherwise in ``compact_try1``: VDD 1.99% (release 1.1 1.13%) at the north-east corner beside ``u_state.g_ps[1]`` (291.1, 197.4 um), where the ratio predicts 1.05%, and VSS 1.65% at the peer-ID table (5.3, 189.3 um). The pocket reads 0.84%. The 40 um VDD lattice ends 26.5 um short of the east edge and 39 um short of the north edge, and the flush peer-state bank draws its 2 mW there. The flow's estimate gives that corner only 7.7 mV, so it cannot rank the compact's corners.
+     - The plan gives sign-off's figure and place for each rail and drops the ratio argument. The integration notes give the compact's feed-point origin (VDD at 12.08, 11.08 um, VSS offset by half a pitch) as a requirement on the chip's bumps, because the north-east margin depends on it. If the chip cannot meet it, the M8 and M9 straps widen to 2.0 um.
+     - sign-off ``ir`` on the compact configuration; ``ir_drop.txt`` of the compact flow
+   * - RC-2
+     - medium
+     - The south-west pocket, empty in release 1.1 (0 of 1,647 um2), holds 697 of 1,264 um2 (55%) in the compact. These are 4,681 cells of lane 1's multipliers, up to 84 um from the band. The flow's estimate puts its worst VSS drop there, 19.18 mV (3.04%) at ``_132949_`` (FAx1, 7.9, 14.6 um), with 6 cells over the 18.9 mV limit. The plan's region table lumps the pocket with the channels at 50%.
+     - Global placement holds the pocket (1.08 to 16.94 by 1.08 to 85.1 um) to 30% with a partial blockage, as it does the keep-out ring, so that lane 1 stays in the band. The plan lists the pocket as a region of its own.
+     - ``scripts/floorplan_regions.tcl`` on the compact's placed DEF; ``ir_drop.txt`` under 3% on both rails
+   * - RC-3
+     - medium
+     - The ring moved global routing's last overflow from the keep-out's edges into the 1.08 um die margin (``congestion.rpt``: usage 24 of 22 at 90.63, 0.00 and 23 of 22 at 123.69, 0.00, under RE banks 3 and 4). In the compact's final DEF, 187 nets run wires of 1.5 um or more below the south macro row (7.05 mm on M2, M4 and M6) and 103 above the north row (4.07 mm). Release 1.1 had 10 nets (0.37 mm) and 67 (2.88 mm). The margin has no rails or straps and is not in the plan's track counts. These wires lie within 1.1 um of the block edge.
+     - The compact's routing blocks M2 to M7 in the die margin outside the pin stubs. The band's overflow is then cured in the band, with a wider or lower ring (8 um, or 40%). The result must route without router violations.
+     - route stage (``GRT-9038`` overflow in ``route.log``, router DRC); sign-off ``routing``
+   * - RC-4
+     - medium
+     - The compact has no own checks in the Makefile. There are no ``compact-floorplan``, ``compact-clock-report``, ``compact-scan`` or ``compact-equivalence`` targets, so the figures above come only from the trial's reports. ``signoff/zamora_slm_compact.toml`` includes ``signoff/compact/feed_40um.toml``, which ``make compact-feed-points`` writes into the source tree and which is not committed. A clean checkout cannot read the compact's sign-off configuration. ``scripts/check_floorplan.tcl`` run by hand with ``flow/compact.tcl`` on the placed DEF passes every line (starting utilization 72.10%).
+     - Add the four targets as for the ECO, with the compact's DEF, SPEF and settings. Commit the compact's feed-point files, or make the compact's sign-off target depend on ``compact-feed-points``.
+     - ``make compact-floorplan``, ``make compact-clock-report``, ``make compact-scan``, ``make compact-equivalence``; sign-off on a clean checkout
+   * - RC-5
+     - note
+     - Several figures in the plan are wrong. The east edge has 167 ports, not 168. A channel-state stack pair has 491 tracks for 556 pins (12% fewer, not 8%). The north macros stand at 126.072 to 210.072 um, 12 nm above the core's top at 210.060 um, because the macro placement rounds 126.060 um up to the 0.024 um grid. Release 1.1's 140.640 um lies on that grid. The plan also says the targets are unchanged, but the outline's starting utilization is 72.1% against the requirements' 63%. The floorplan check now tests ``start_min 0.720`` in place of ``start_max 0.650``.
+     - Correct the figures. The floorplan stage rounds the north row's origin down to the grid. The plan states the derivative's outline as its own target and gives the reason.
+     - ``make compact-floorplan`` (macros inside the core)
