@@ -637,7 +637,7 @@ The pair channels keep their 12 um. The two channels that face the pins of one e
      - 306
 
 The vertical tracks are those of M3, M5 and M7 across the width, less the share that the M5 and M7 straps take and the global router's adjustments (0.4 on M3, 0.2 on M5 and M7).
-A pair channel has 8% fewer tracks than pins, as in release 1.1, which routed clean.
+A pair channel has 8% fewer tracks than pins between RE banks and 12% fewer between channel-state stacks, as in release 1.1, which routed clean.
 The pins need not all leave along the channel, since M5 to M7 pass over the banks, which block only M1 to M4.
 The single-edge channels keep more than twice the tracks that their pins need, and each stays wide enough for the five or so hold buffers that an SRAM input can take.
 The peer-state banks then end flush with the core's east edge, so no strip of rows too narrow for taps is left there.
@@ -709,9 +709,9 @@ On the west and east edges they stay in the band, 2 um clear of the macro rows, 
      - 36.98 um on M4
      - 0.185 um (0.258 um)
    * - East
-     - report stream, AXI4-Lite, ``axil_clk``, ``axil_rst_n``: 168
+     - report stream, AXI4-Lite, ``axil_clk``, ``axil_rst_n``: 167
      - 36.98 um on M4
-     - 0.220 um (0.307 um)
+     - 0.221 um (0.309 um)
    * - North
      - timer, ``scan_en``, ``test_mode``, scan inputs and outputs: 43
      - 313.47 um on M5

@@ -18,6 +18,9 @@ set core_sites 5805
 set table_channel 7.5
 set peer_channel 8.25
 
+# place_macro lifted the first trial's north banks 12 nm past the core's top edge.
+set macros_in_core 1
+
 # Targets of the floorplan check.
 set outline_target {
   rows 774 sites 5805 core {313.470 208.980} die {315.630 211.140}
@@ -31,3 +34,7 @@ set outline_target {
 # release 1.1. A ring of 6 um around it holds the cells to half density.
 set keepout_ring 6.0
 set keepout_ring_density 50
+
+# The second trial's router ran 187 nets along the south margin, within 1.1 um
+# of the block's edge.
+set margin_blocked 1

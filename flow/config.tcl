@@ -69,6 +69,8 @@ set keepout_size 20.0
 set keepout_x_share [expr {1.0 / 3.0}]
 set keepout_layers {M1 M2 M3 M4}
 set macro_halo 1.0                       ;# row cut around macros
+set macros_in_core 0                     ;# north banks left where place_macro puts them
+set macro_pin_pitch 0.048                ;# M4 track pitch that the macros' pins keep
 set tap_distance 25
 
 set pin_sides {
@@ -99,6 +101,7 @@ set place_density 0.62
 # placements, and that density in percent: none.
 set keepout_ring 0.0
 set keepout_ring_density 100
+set margin_blocked 0                     ;# die margin open to signal wires
 set place_seed 1
 
 # SCAN

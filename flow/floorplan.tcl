@@ -60,14 +60,39 @@ foreach {group expected} [list re_banks 16 state_banks 16 peer_banks 2 peer_tabl
 # Orientation by row and by the side that the pins face.
 set orientation {south,east MY south,west R0 north,east R180 north,west MX}
 
+# place_macro lifts a macro until its pins lie on M4 tracks, which can push a
+# north bank past the core's top edge or into the gap below the bank above it.
+# With macros_in_core set, such a bank moves down by whole track pitches, and
+# the next bank of the column starts from the placed edge.
 proc place_column {row x facing banks} {
   set y [expr {$row eq "south" ? $::core_y : $::core_top}]
+  set limit [ord::microns_to_dbu $::core_top]
   foreach inst $banks {
     set height [um [[$inst getMaster] getHeight]]
     if {$row eq "north"} { set y [expr {$y - $height}] }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $::orientation $row,$facing]
+    if {!$::macros_in_core} {
+      $inst setPlacementStatus FIRM
+      if {$row eq "south"} { set y [expr {$y + $height + $::stack_gap}] } else { set y [expr {$y - $::stack_gap}] }
+      continue
+    }
+    set box [$inst getBBox]
+    if {$row eq "south"} {
+      $inst setPlacementStatus FIRM
+      set y [expr {[um [$box yMax]] + $::stack_gap}]
+      continue
+    }
+    set over [expr {[$box yMax] - $limit}]
+    if {$over > 0} {
+      set pitch [ord::microns_to_dbu $::macro_pin_pitch]
+      lassign [$inst getLocation] location_x location_y
+      $inst setPlacementStatus PLACED
+      $inst setLocation $location_x [expr {$location_y - (($over + $pitch - 1) / $pitch) * $pitch}]
+      set box [$inst getBBox]
+    }
     $inst setPlacementStatus FIRM
-    if {$row eq "south"} { set y [expr {$y + $height + $::stack_gap}] } else { set y [expr {$y - $::stack_gap}] }
+    set limit [expr {[$box yMin] - [ord::microns_to_dbu $::stack_gap]}]
+    set y [um $limit]
   }
   return [expr {$x + [um [[[lindex $banks 0] getMaster] getWidth]]}]
 }

@@ -29,6 +29,60 @@ if {$ring ne ""} {
   }
 }
 
+# DIE MARGIN
+# With margin_blocked set, the layers that would run along an edge are blocked
+# in the die margin, and those that cross it to the pins stay open. Each pin
+# keeps a window of 1 um on either side for its vias. The second global
+# placement places the pins, so the margin is closed after it.
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+proc pin_windows {edge} {
+  set windows {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        switch $edge {
+          north { if {$y > $::core_top} { lappend windows [expr {$x - 1.0}] [expr {$x + 1.0}] } }
+          west { if {$x < $::core_x} { lappend windows [expr {$y - 1.0}] [expr {$y + 1.0}] } }
+          east { if {$x > $::core_right} { lappend windows [expr {$y - 1.0}] [expr {$y + 1.0}] } }
+        }
+      }
+    }
+  }
+  lsort -real -stride 2 -index 0 $windows
+}
+
+# Spans from low to high that no window covers.
+proc open_spans {low high windows} {
+  set spans {}
+  foreach {start end} $windows {
+    if {$start > $low} { lappend spans $low [expr {min($start, $high)}] }
+    set low [expr {max($low, $end)}]
+  }
+  if {$low < $high} { lappend spans $low $high }
+  return $spans
+}
+
+if {$margin_blocked} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] [$die xMax] [$die yMax]] { um $value }] \
+    core_x core_y core_right core_top die_right die_top
+  foreach layer {M2 M3 M4 M5 M6 M7} { create_obstruction -layer $layer -region [list 0 0 $die_right $core_y] }
+  foreach {low high} [open_spans 0 $die_right [pin_windows north]] {
+    foreach layer {M2 M4 M6} { create_obstruction -layer $layer -region [list $low $core_top $high $die_top] }
+  }
+  foreach {low high} [open_spans 0 $die_top [pin_windows west]] {
+    foreach layer {M3 M5 M7} { create_obstruction -layer $layer -region [list 0 $low $core_x $high] }
+  }
+  foreach {low high} [open_spans 0 $die_top [pin_windows east]] {
+    foreach layer {M3 M5 M7} { create_obstruction -layer $layer -region [list $core_right $low $die_right $high] }
+  }
+}
+
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

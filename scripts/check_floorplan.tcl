@@ -185,6 +185,14 @@ check macros {
     incr channels
     if {[lindex $nearest 2] ne $side} { incr pairs }
   }
+  if {$macros_in_core} {
+    foreach inst $macros {
+      set bounds [$inst getBBox]
+      if {[$bounds xMin] < [$core xMin] || [$bounds yMin] < [$core yMin] || [$bounds xMax] > [$core xMax] || [$bounds yMax] > [$core yMax]} {
+        fail "[$inst getName] reaches past the core to [um [$bounds yMax]] um"
+      }
+    }
+  }
   set pairs [expr {$pairs / 2}]
   if {$pairs != 16} { fail "$pairs facing macro pairs, not 16" }
   if {$channels == [llength $macros] && $pairs == 16} { pass "35 macros in two rows, 16 facing pairs, every pin edge on its channel ($pin_channel um between pairs, $table_channel um at the peer-ID table, $peer_channel um at the peer-state banks), clock pins towards the band" }
@@ -288,6 +296,61 @@ check layers {
   }
   close $source
   if {[dict size $high]} { fail "[dict size $high] signal nets have wire on M8 or M9, such as [lindex [dict keys $high] 0]" }
+
+  # A closed die margin holds no signal wire longer than a pin's reach, but in
+  # the windows of 1 um around the pins that the flow leaves open.
+  if {$margin_blocked} {
+    lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_x0 core_y0 core_x1 core_y1
+    set windows {north {} west {} east {}}
+    foreach port [$block getBTerms] {
+      foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$y > $core_y1} { dict lappend windows north [expr {$x - 1000}] [expr {$x + 1000}] }
+          if {$x < $core_x0} { dict lappend windows west [expr {$y - 1000}] [expr {$y + 1000}] }
+          if {$x > $core_x1} { dict lappend windows east [expr {$y - 1000}] [expr {$y + 1000}] }
+        }
+      }
+    }
+    # Windows that overlap are merged into spans.
+    dict for {edge list} $windows {
+      set spans {}
+      foreach {start end} [lsort -integer -stride 2 -index 0 $list] {
+        if {[llength $spans] && $start <= [lindex $spans end]} { lset spans end [expr {max([lindex $spans end], $end)}] } else { lappend spans $start $end }
+      }
+      dict set windows $edge $spans
+    }
+    proc in_window {spans low high} {
+      foreach {start end} $spans { if {$low >= $start && $high <= $end} { return 1 } }
+      return 0
+    }
+    set source [open $def_file]
+    set in_nets 0
+    set along 0
+    while {[gets $source line] >= 0} {
+      if {[regexp {^NETS } $line]} { set in_nets 1 }
+      if {[regexp {^END NETS} $line]} break
+      if {!$in_nets} continue
+      if {[regexp {^\s*- (\S+)} $line -> name]} { set current $name }
+      if {![regexp {(?:ROUTED|NEW) M\d \( (\d+) (\d+) [^)]*\) \( (\S+) (\S+)} $line -> x0 y0 x1 y1]} continue
+      if {$x1 eq "*"} { set x1 $x0 }
+      if {$y1 eq "*"} { set y1 $y0 }
+      set x1 [string trimright $x1 )]
+      set y1 [string trimright $y1 )]
+      set low_x [expr {min($x0, $x1)}]
+      set high_x [expr {max($x0, $x1)}]
+      set low_y [expr {min($y0, $y1)}]
+      set high_y [expr {max($y0, $y1)}]
+      set outside [expr {$high_y <= $core_y0 || $low_y >= $core_y1 ? $high_x - $low_x : $high_x <= $core_x0 || $low_x >= $core_x1 ? $high_y - $low_y : 0}]
+      if {$low_y >= $core_y1 && [in_window [dict get $windows north] $low_x $high_x]} continue
+      if {$high_x <= $core_x0 && [in_window [dict get $windows west] $low_y $high_y]} continue
+      if {$low_x >= $core_x1 && [in_window [dict get $windows east] $low_y $high_y]} continue
+      if {$outside > 1500} { if {[incr along] <= 3} { fail "net $current runs [um $outside] um along the die margin" } }
+    }
+    close $source
+    if {!$along} { pass "no signal wire runs along the die margin outside the pins' windows" }
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [llength [$net getSWires]]} { fail "signal net [$net getName] has special wiring" }
   }
