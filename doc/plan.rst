@@ -557,7 +557,9 @@ Compact derivative
 ------------------
 
 The block is built twice into the modem, and its 35 SRAMs fill 47% of release 1.1's core, so release 1.2 adds a derivative with a smaller outline, ``zamora_slm_compact``.
-It takes revision 1.1's RTL, testbench, constraints and targets unchanged, and lays out revision 1.1's synthesized netlist again from the floorplan on.
+It takes revision 1.1's RTL, testbench and constraints unchanged, and lays out revision 1.1's synthesized netlist again from the floorplan on.
+Every target of the specification holds for it but the outline's: its core is filled to at least 72.0% in place of 63%, and its die area is at most 66,800 um2.
+The floorplan check holds it to those bounds in place of release 1.1's fixed outline.
 Its settings are those of the released flow with the values in ``flow/compact.tcl`` read last, and it builds under ``build/compact``.
 Its sign-off configuration adds a goal of at most 66,800 um2 of die area.
 
@@ -590,7 +592,7 @@ The site grid (0.054 by 0.270 um) rounds a 3:2 core of that size down to 774 row
      - 72.1%
    * - Band between the macro rows
      - 53.40 um
-     - 38.86 um
+     - 38.71 um
 
 A smaller core would meet both targets too. We take the largest, which leaves the logic the most room.
 
@@ -642,13 +644,15 @@ The pins need not all leave along the channel, since M5 to M7 pass over the bank
 The single-edge channels keep more than twice the tracks that their pins need, and each stays wide enough for the five or so hold buffers that an SRAM input can take.
 The peer-state banks then end flush with the core's east edge, so no strip of rows too narrow for taps is left there.
 The south row's west pocket, under the table's place, is 15.86 um wide.
+``place_macro`` lifts each macro until its pins lie on M4 tracks, which pushed the north banks 12 nm past the core's top edge in the first trial (release 1.1's stand 24 nm past it).
+The compact's floorplan moves such a bank down by whole track pitches, so that every bank lies inside the core and the stacked banks keep their 1.08 um gap.
 
 Band and regions
 ~~~~~~~~~~~~~~~~
 
 Most of the logic lies in the band, in data-flow order as in release 1.1: ingest and scheduler at the west pins, crossbar and lanes in the west half, the state update between the channel-state banks, the SINR engine and report at the east edge.
 The placer also fills the channels, and fills them twice as densely as in release 1.1.
-The table gives the free area of each region (without macros, their 1 um halos and the keep-out) against the area of the cells placed there, from ``scripts/floorplan_regions.tcl`` on the placed DEF of release 1.1's flow and of the compact's second trial (the first with the ring below).
+The table gives the free area of each region (without macros, their 1 um halos and the keep-out) against the area of the cells placed there, from ``scripts/floorplan_regions.tcl`` on the placed DEF of release 1.1's flow and of the compact's layout (runs, Compact layout).
 
 .. list-table:: Cells against free area after placement
    :header-rows: 1
@@ -661,25 +665,31 @@ The table gives the free area of each region (without macros, their 1 um halos a
    * - Band
      - 17,355 um2
      - 9,388 um2 (54%)
-     - 11,630 um2
-     - 6,539 um2 (56%)
+     - 11,585 um2
+     - 6,507 um2 (56%)
    * - 12 pair channels
      - 10,204 um2
      - 3,028 um2 (30%)
-     - 10,204 um2
-     - 5,062 um2 (50%)
-   * - Single-edge channels, pockets and the space beside short columns
-     - 8,307 um2
-     - 1,361 um2 (16%)
-     - 4,678 um2
-     - 2,342 um2 (50%)
+     - 10,210 um2
+     - 4,976 um2 (49%)
+   * - South-west pocket
+     - 1,647 um2
+     - none
+     - 1,265 um2
+     - 708 um2 (56%)
+   * - Single-edge channels, the east pockets and the space beside short columns
+     - 6,660 um2
+     - 1,361 um2 (20%)
+     - 3,420 um2
+     - 1,616 um2 (47%)
    * - Whole core
      - 35,865 um2
      - 13,777 um2 (38.4%)
-     - 26,509 um2
-     - 13,941 um2 (52.6%)
+     - 26,481 um2
+     - 13,806 um2 (52.1%)
 
 The global placement target stays at 0.62, above every region's share, so the placer spreads the cells by timing and wire length rather than by density.
+The placer puts part of lane 1's multipliers into the south-west pocket, which release 1.1 left empty; sign-off's drop and slack there are discussed under Power grid and in the review (RC-2).
 
 Keep-out
 ~~~~~~~~
@@ -690,6 +700,15 @@ The band leaves 9.4 um above and below it, against 16.7 um in release 1.1.
 In release 1.1's last global route and in the first compact trial, the router's remaining overflow lay along the keep-out's edges, where wires on M2 to M4 turn round it.
 The compact's global placements therefore hold the cells to half density in a 6 um ring around the keep-out.
 The ring is removed after them, because the row ends and taps beside the keep-out lie in it and a legal placement has no fixed cell under a blockage.
+
+Die margin
+~~~~~~~~~~
+
+In the second trial the router ran 187 nets along the 1.08 um die margin below the south row, within 1.1 um of the block's edge (RC-3).
+The compact blocks, in the margin along each edge, the layers that would run along that edge: M2 to M7 on the south edge, M2, M4 and M6 on the north edge, and M3, M5 and M7 on the west and east edges.
+The layers that cross the margin to the pins stay open, and each pin keeps a window of 1 um on either side for its vias.
+The blockages are made after the second global placement, which places the pins.
+The floorplan check fails any signal wire of more than 1.5 um along the margin outside those windows.
 
 Pins
 ~~~~

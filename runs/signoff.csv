@@ -14,6 +14,21 @@ zamora_slm,setup_slack_ns,0.014499
 zamora_slm,synth_cells,79075
 zamora_slm,timed_endpoints,81926
 zamora_slm,wire_length_um,731750
+zamora_slm_compact,bench_cycles,51694
+zamora_slm_compact,bench_report_latency_cycles,21241
+zamora_slm_compact,cell_area_um2,14216.9
+zamora_slm_compact,core_area_um2,65509
+zamora_slm_compact,die_area_um2,66642.1
+zamora_slm_compact,excepted_endpoints,8
+zamora_slm_compact,exceptions,7
+zamora_slm_compact,hold_slack_ns,0.007022
+zamora_slm_compact,max_delays_ns,0.709
+zamora_slm_compact,period_ns,0.709
+zamora_slm_compact,power_mw,273.31
+zamora_slm_compact,setup_slack_ns,0.016405
+zamora_slm_compact,synth_cells,79259
+zamora_slm_compact,timed_endpoints,81930
+zamora_slm_compact,wire_length_um,783488
 zamora_slm_eco,bench_cycles,51694
 zamora_slm_eco,bench_report_latency_cycles,21241
 zamora_slm_eco,cell_area_um2,14137.1
