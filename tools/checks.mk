@@ -176,13 +176,20 @@ scan-sim: $(CHECKS)/models/cells.v
 	if [ $$status -ne 0 ]; then echo "scan-sim: FAILED, see $(CHECKS)/scan"; exit 1; fi; echo "scan-sim: passed"
 
 # The copy has the scan inputs of two flops on chains 3 and 4 swapped.
+# $(1) netlist, $(2) folder, $(3) the chains that the shift must fail, and no other
+define scan_bad_recipe
+	@test -f $(1) || { echo "$@: no $(1); the flow has not finished"; exit 1; }
+	@mkdir -p $(2)
+	@$(CHECK_PYTHON) scripts/scan_break.py $(1) $(2)/final.v
+	@$(call scan_run,$(2)/final.v,$(2)); \
+	if [ $$((status & 2)) -eq 0 ]; then echo "$@: the shift passed the broken netlist"; exit 1; fi; \
+	$(if $(3),failed=$$(grep -E '^SCAN chain [0-9]+: ' $(2)/sim.log | grep -v ' out after exactly ' | sed -E 's/^SCAN chain ([0-9]+):.*/\1/' | sort -nu | xargs); \
+	[ "$$failed" = "$(strip $(3))" ] || { echo "$@: the shift failed on chains '$$failed'$(comma) not on $(strip $(3)) alone"; exit 1; }; )\
+	echo "$@: the broken netlist was refused (status $$status)"
+endef
+
 scan-sim-bad: $(CHECKS)/models/cells.v
-	@test -f $(FINAL_NETLIST) || { echo "scan-sim-bad: no $(FINAL_NETLIST); the flow has not finished"; exit 1; }
-	@mkdir -p $(CHECKS)/scan_bad
-	@$(CHECK_PYTHON) scripts/scan_break.py $(FINAL_NETLIST) $(CHECKS)/scan_bad/final.v
-	@$(call scan_run,$(CHECKS)/scan_bad/final.v,$(CHECKS)/scan_bad); \
-	if [ $$((status & 2)) -eq 0 ]; then echo "scan-sim-bad: the shift passed the broken netlist"; exit 1; fi; \
-	echo "scan-sim-bad: the broken netlist was refused (status $$status)"
+	$(call scan_bad_recipe,$(FINAL_NETLIST),$(CHECKS)/scan_bad)
 
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
@@ -230,9 +237,11 @@ grep -E "Verdict|diagnosis" $(2)/run.log | sed 's/^.*\] //'; \
 echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
-# The Makefile's own checks call this with a netlist and a folder, and set
-# EQUIVALENCE_STAGES and DESIGN_FILES for their target.
+# The Makefile's own checks call these with a netlist and a folder, and set
+# EQUIVALENCE_STAGES and DESIGN_FILES for their target. The folder must be the
+# resolved one (no link on its path).
 equivalence_run = $(call eqcheck_run,$(1),$(2))
+equivalence_bad_recipe = $(call eqcheck_bad_recipe,$(1),$(2),$@)
 
 equivalence: $(FLOW)/final.odb
 	@test -f $(FINAL_NETLIST) || { echo "eqcheck: no $(FINAL_NETLIST); the flow has not finished"; exit 1; }
@@ -241,10 +250,15 @@ equivalence: $(FLOW)/final.odb
 
 # The copy has the report stream's valid output tied high at its port buffer.
 # Only a proven difference (exit 1) counts: no answer is no demonstration.
+# $(1) netlist, $(2) folder, $(3) name in the messages
+define eqcheck_bad_recipe
+	@test -f $(1) || { echo "$(3): no $(1); the flow has not finished"; exit 1; }
+	@mkdir -p $(2)
+	@$(CHECK_PYTHON) scripts/netlist_fault.py $(1) $(2)/altered.v high A port:m_rpt_tvalid
+	@$(call eqcheck_run,$(2)/altered.v,$(2)/eqcheck_bad); \
+	if [ $$status -ne 1 ]; then echo "$(3): no difference proven on the altered netlist"; exit 1; fi; \
+	echo "$(3): the altered netlist was refused"
+endef
+
 equivalence-bad:
-	@test -f $(FINAL_NETLIST) || { echo "eqcheck-bad: no $(FINAL_NETLIST); the flow has not finished"; exit 1; }
-	@mkdir -p $(EQCHECK_ROOT)
-	@$(CHECK_PYTHON) scripts/netlist_fault.py $(FINAL_NETLIST) $(EQCHECK_ROOT)/altered.v high A port:m_rpt_tvalid
-	@$(call eqcheck_run,$(EQCHECK_ROOT)/altered.v,$(EQCHECK_ROOT)/eqcheck_bad); \
-	if [ $$status -ne 1 ]; then echo "eqcheck-bad: no difference proven on the altered netlist"; exit 1; fi; \
-	echo "eqcheck-bad: the altered netlist was refused"
+	$(call eqcheck_bad_recipe,$(FINAL_NETLIST),$(EQCHECK_ROOT),eqcheck-bad)
