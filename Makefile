@@ -194,14 +194,15 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 # GDS then differed in their dates, and the closing check refused them). The
 # read-back compares with the figures of the same database's sign-off run.
 # $(1) database folder, $(2) views folder, $(3) clock report folder,
-# $(4) hand-off folder, $(5) read-back folder, $(6) sign-off figures.
+# $(4) hand-off folder, $(5) read-back folder, $(6) sign-off figures,
+# $(7) variables that every session is given.
 handoff_database = $(addprefix $(1)/final.,odb def v spef gds)
 define handoff_recipe
 	@for file in $(call handoff_database,$(1)); do test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
 	@rm -rf $(4) && mkdir -p $(4) $(2) $(3) $(1)/logs
 	@md5sum $(call handoff_database,$(1)) > $(4)/database.md5
 	@for corner in slow fast; do \
-	  FLOW_BUILD=$(1) VIEW_CORNER=$$corner VIEW_DIR=$(2) $(LAYOUT) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || \
+	  $(7) FLOW_BUILD=$(1) VIEW_CORNER=$$corner VIEW_DIR=$(2) $(LAYOUT) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || \
 	    { tail -20 $(1)/logs/views_$$corner.log; echo "handoff: the views at $$corner failed"; exit 1; }; \
 	  echo "handoff: views at $$corner in $(2)"; \
 	done
@@ -209,15 +210,12 @@ define handoff_recipe
 	cp $(1)/final.v $(4)/$(DESIGN).v
 	cp $(1)/final.spef $(4)/$(DESIGN).spef
 	cp $(2)/$(DESIGN).lef $(2)/$(DESIGN)_slow.lib $(2)/$(DESIGN)_fast.lib $(4)/
-	@$(MAKE) --no-print-directory HANDOFF=$(4) HANDOFF_CHECK=$(5) SIGNOFF_TIMING=$(6) handoff-sdc
-	@status=0; for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(1)/final.def CLOCK_SPEF=$(1)/final.spef \
-	    $(REPORT_SESSION) scripts/clock_report.tcl > $(3)/clock_$$corner.log 2>&1 || status=1; \
-	  $(report_lines) $(3)/clock_$$corner.log | tee $(3)/clock_$$corner.txt; \
-	done; [ $$status -eq 0 ] || { echo "handoff: the clock report failed"; exit 1; }
+	@$(7) $(MAKE) --no-print-directory HANDOFF=$(4) HANDOFF_CHECK=$(5) SIGNOFF_TIMING=$(6) handoff-sdc
+	@$(call clock_report_run,$(1)/final.def,$(1)/final.spef,$(3),$(7)); \
+	[ $$status -eq 0 ] || { echo "handoff: the clock report failed"; exit 1; }
 	cp $(3)/clock_slow.txt $(4)/$(DESIGN)_clock_slow.txt
 	cp $(3)/clock_fast.txt $(4)/$(DESIGN)_clock_fast.txt
-	tclsh scripts/check_lef.tcl $(4)/$(DESIGN).lef
+	$(strip $(7) tclsh scripts/check_lef.tcl $(4)/$(DESIGN).lef)
 	@md5sum --check --quiet $(4)/database.md5 || { echo "handoff: the routed database changed during the hand-off"; exit 1; }
 	@ls $(4)
 endef
@@ -233,20 +231,29 @@ handoff-1.0.1:
 # The LEF check must refuse an abstract whose outline grew by a site and whose
 # clk pin left the west edge: this copy has both, and the target fails if the
 # check passes it or fails it on anything else.
-check-lef-bad:
-	@test -f $(HANDOFF)/$(DESIGN).lef || { echo "check-lef-bad: no $(HANDOFF)/$(DESIGN).lef; run make handoff first"; exit 1; }
-	@mkdir -p $(BUILD)/handoff_check/bad
+# $(1) hand-off folder, $(2) folder of the copy, $(3) target that makes the
+# hand-off, $(4) variables that the check is given
+define check_lef_bad_recipe
+	@test -f $(1)/$(DESIGN).lef || { echo "$@: no $(1)/$(DESIGN).lef; run make $(3) first"; exit 1; }
+	@mkdir -p $(2)
 	@awk '/^ *SIZE / { $$2 += 0.054 } /PIN clk$$/ { pin = 1 } pin && /^ *RECT / { $$2 += 20; $$4 += 20; pin = 0 } { print }' \
-	  $(HANDOFF)/$(DESIGN).lef > $(BUILD)/handoff_check/bad/moved.lef
-	@if tclsh scripts/check_lef.tcl $(BUILD)/handoff_check/bad/moved.lef > $(BUILD)/handoff_check/bad/lef.log; then \
-	  echo "check-lef-bad: the check passed a LEF with a moved outline and pin"; exit 1; fi
-	@grep -q '^FAIL: outline' $(BUILD)/handoff_check/bad/lef.log && grep -q '^FAIL: pin clk' $(BUILD)/handoff_check/bad/lef.log || \
-	  { cat $(BUILD)/handoff_check/bad/lef.log; echo "check-lef-bad: the check failed, but not on the outline and the clk pin"; exit 1; }
-	@grep '^FAIL' $(BUILD)/handoff_check/bad/lef.log; echo "check-lef-bad: the moved outline and pin were refused"
+	  $(1)/$(DESIGN).lef > $(2)/moved.lef
+	@if $(4) tclsh scripts/check_lef.tcl $(2)/moved.lef > $(2)/lef.log; then \
+	  echo "$@: the check passed a LEF with a moved outline and pin"; exit 1; fi
+	@grep -q '^FAIL: outline' $(2)/lef.log && grep -q '^FAIL: pin clk' $(2)/lef.log || \
+	  { cat $(2)/lef.log; echo "$@: the check failed, but not on the outline and the clk pin"; exit 1; }
+	@grep '^FAIL' $(2)/lef.log; echo "$@: the moved outline and pin were refused"
+endef
+
+check-lef-bad:
+	$(call check_lef_bad_recipe,$(HANDOFF),$(BUILD)/handoff_check/bad,handoff)
 
 # FLOORPLAN CHECK
+# $(1) DEF, $(2) variables that the check is given
+floorplan_check = $(strip FLOORPLAN_DEF=$(1) $(2) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl)
+
 check-floorplan: $(FLOW)/place.odb
-	FLOORPLAN_DEF=$(FLOW)/place.def $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+	$(call floorplan_check,$(FLOW)/place.def)
 
 # The check must refuse a placement with a macro turned upside down and no
 # placement blockage over the keep-out: this copy has both, and the target
@@ -255,7 +262,7 @@ check-floorplan-bad: $(FLOW)/place.odb
 	@mkdir -p $(FLOW)/check
 	@awk '/^ *- PLACEMENT RECT/ { next } !done && /fakeram_256x128 \+ (FIXED|FIRM|PLACED)/ { sub(/\) [A-Z]+ ;/, ") S ;"); done = 1 } { print }' \
 	  $(FLOW)/place.def > $(FLOW)/check/broken.def
-	@if FLOORPLAN_DEF=$(FLOW)/check/broken.def $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW)/check/broken.log 2>&1; then \
+	@if $(call floorplan_check,$(FLOW)/check/broken.def) > $(FLOW)/check/broken.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a broken DEF"; exit 1; \
 	else grep FAIL $(FLOW)/check/broken.log; echo "check-floorplan-bad: the broken DEF was refused"; fi
 
@@ -421,7 +428,7 @@ eco-scan: $(CHECKS)/models/cells.v $(ECO_FLOW)/final.odb
 
 eco-floorplan: $(ECO_FLOW)/final.odb
 	@test -f $(ECO_FLOW)/final.def || { echo "eco-floorplan: no $(ECO_FLOW)/final.def; run make eco first"; exit 1; }
-	FLOORPLAN_DEF=$(ECO_FLOW)/final.def FLOORPLAN_RECORD=$(FLOW)/reports/floorplan_sizes.txt $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+	$(call floorplan_check,$(ECO_FLOW)/final.def,FLOORPLAN_RECORD=$(FLOW)/reports/floorplan_sizes.txt)
 
 # The four-state reset check and the latency bounds on the patched RTL, with
 # the copy's benches and cases.
@@ -443,17 +450,10 @@ eco-latency: eco-source
 
 # The clock report and the cell shares of the ECO's layout.
 eco-clock-report: $(ECO_FLOW)/final.spef
-	@mkdir -p $(ECO_REPORTS)
-	@status=0; for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(ECO_FLOW)/final.def CLOCK_SPEF=$(ECO_FLOW)/final.spef \
-	    $(REPORT_SESSION) scripts/clock_report.tcl > $(ECO_REPORTS)/clock_$$corner.log 2>&1 || status=1; \
-	  $(report_lines) $(ECO_REPORTS)/clock_$$corner.log | tee $(ECO_REPORTS)/clock_$$corner.txt; \
-	done; exit $$status
+	@$(call clock_report_run,$(ECO_FLOW)/final.def,$(ECO_FLOW)/final.spef,$(ECO_REPORTS)); exit $$status
 
 eco-cell-shares: $(ECO_FLOW)/final.odb
-	@mkdir -p $(ECO_REPORTS)
-	@SHARES_DEF=$(ECO_FLOW)/final.def $(REPORT_SESSION) scripts/cell_shares.tcl > $(ECO_REPORTS)/cell_shares.log 2>&1; status=$$?; \
-	$(report_lines) $(ECO_REPORTS)/cell_shares.log | tee $(ECO_REPORTS)/cell_shares.txt; exit $$status
+	@$(call cell_shares_run,$(ECO_FLOW)/final.def,$(ECO_REPORTS)); exit $$status
 
 # The hand-off from the ECO's database (make handoff) carries the clock report
 # and the read-back of its SDCs; the refusal targets run on that hand-off.

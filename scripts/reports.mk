@@ -6,18 +6,25 @@ report_lines = grep -v -E '^\[(INFO|WARNING)'
 
 # CLOCK REPORT
 # Each corner is timed in a session of its own, on the routed DEF and its parasitics.
+# $(1) routed DEF, $(2) its parasitics, $(3) report folder, $(4) variables that
+# each session is given; leaves the result in status
+define clock_report_run
+mkdir -p $(3); status=0; for corner in slow fast; do \
+  $(4) CLOCK_CORNER=$$corner CLOCK_DEF=$(1) CLOCK_SPEF=$(2) \
+    $(REPORT_SESSION) scripts/clock_report.tcl > $(3)/clock_$$corner.log 2>&1 || status=1; \
+  $(report_lines) $(3)/clock_$$corner.log | tee $(3)/clock_$$corner.txt; \
+done
+endef
+
 clock-report: $(FLOW)/final.spef
-	@mkdir -p $(REPORTS)
-	@status=0; for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner $(REPORT_SESSION) scripts/clock_report.tcl > $(REPORTS)/clock_$$corner.log 2>&1 || status=1; \
-	  $(report_lines) $(REPORTS)/clock_$$corner.log | tee $(REPORTS)/clock_$$corner.txt; \
-	done; exit $$status
+	@$(call clock_report_run,$(FLOW)/final.def,$(FLOW)/final.spef,$(REPORTS)); exit $$status
 
 # The report must refuse an SRAM whose clock arrives late. This copy of the
 # parasitics gives the first SRAM clock net a hundred times its resistance, and
 # the target fails unless the report fails on skew.
-clock-report-bad: $(FLOW)/final.spef
-	@mkdir -p $(REPORTS)/bad
+# $(1) routed DEF, $(2) its parasitics, $(3) folder of the copy, $(4) variables
+define clock_report_bad_recipe
+	@mkdir -p $(3)
 	@awk -v net=macro_clock_0 -v scale=100 ' \
 	  BEGIN { id = net } \
 	  $$2 == net && /^\*[0-9]+ / { id = $$1 } \
@@ -26,33 +33,47 @@ clock-report-bad: $(FLOW)/final.spef
 	  inside && resistors && NF == 4 { $$4 = $$4 * scale; done = 1 } \
 	  inside && /^\*RES/ { resistors = 1 } \
 	  { print } \
-	  END { exit !done }' $(FLOW)/final.spef > $(REPORTS)/bad/late_sram_clock.spef || \
-	  { echo "clock-report-bad: no resistors of macro_clock_0 in $(FLOW)/final.spef"; exit 1; }
-	@if CLOCK_CORNER=slow CLOCK_SPEF=$(REPORTS)/bad/late_sram_clock.spef $(REPORT_SESSION) scripts/clock_report.tcl > $(REPORTS)/bad/clock.log 2>&1; then \
-	  echo "clock-report-bad: the report passed a late SRAM clock"; exit 1; \
-	elif grep '^FAIL: skew' $(REPORTS)/bad/clock.log; then \
-	  echo "clock-report-bad: the late SRAM clock was refused"; \
-	else $(report_lines) $(REPORTS)/bad/clock.log | tail -20; echo "clock-report-bad: the report failed, but not on skew"; exit 1; fi
+	  END { exit !done }' $(2) > $(3)/late_sram_clock.spef || \
+	  { echo "$@: no resistors of macro_clock_0 in $(2)"; exit 1; }
+	@if $(4) CLOCK_CORNER=slow CLOCK_DEF=$(1) CLOCK_SPEF=$(3)/late_sram_clock.spef $(REPORT_SESSION) scripts/clock_report.tcl > $(3)/clock.log 2>&1; then \
+	  echo "$@: the report passed a late SRAM clock"; exit 1; \
+	elif grep '^FAIL: skew' $(3)/clock.log; then \
+	  echo "$@: the late SRAM clock was refused"; \
+	else $(report_lines) $(3)/clock.log | tail -20; echo "$@: the report failed, but not on skew"; exit 1; fi
+endef
+
+clock-report-bad: $(FLOW)/final.spef
+	$(call clock_report_bad_recipe,$(FLOW)/final.def,$(FLOW)/final.spef,$(REPORTS)/bad)
 
 # CELL SHARES
+# $(1) DEF, $(2) report folder, $(3) variables that the session is given;
+# leaves the result in status
+define cell_shares_run
+mkdir -p $(2); $(3) SHARES_DEF=$(1) $(REPORT_SESSION) scripts/cell_shares.tcl > $(2)/cell_shares.log 2>&1; status=$$?; \
+$(report_lines) $(2)/cell_shares.log | tee $(2)/cell_shares.txt
+endef
+
 cell-shares: $(FLOW)/final.odb
-	@mkdir -p $(REPORTS)
-	@$(REPORT_SESSION) scripts/cell_shares.tcl > $(REPORTS)/cell_shares.log 2>&1; status=$$?; \
-	$(report_lines) $(REPORTS)/cell_shares.log | tee $(REPORTS)/cell_shares.txt; exit $$status
+	@$(call cell_shares_run,$(FLOW)/final.def,$(REPORTS)); exit $$status
 
 # The check must refuse a layout full of hold buffers. This copy of the DEF
 # renames every synthesized cell (_N_) to hold9N, which the naming rule takes
 # for a hold buffer, and the target fails unless the check fails on that share.
+# $(1) DEF, $(2) folder of the copy, $(3) variables
+define cell_shares_bad_recipe
+	@mkdir -p $(2)
+	@sed -E 's/(^|[ (])_([0-9]+)_([ )]|$$)/\1hold9\2\3/g' $(1) > $(2)/hold_renamed.def
+	@grep -q -m 1 -E '^ *- hold9[0-9]+ ' $(2)/hold_renamed.def || \
+	  { echo "$@: no synthesized cell to rename in $(1)"; exit 1; }
+	@if $(3) SHARES_DEF=$(2)/hold_renamed.def $(REPORT_SESSION) scripts/cell_shares.tcl > $(2)/cell_shares.log 2>&1; then \
+	  echo "$@: the check passed a layout full of hold buffers"; exit 1; \
+	elif grep '^FAIL: hold buffers' $(2)/cell_shares.log; then \
+	  echo "$@: the inflated hold share was refused"; \
+	else $(report_lines) $(2)/cell_shares.log | tail -20; echo "$@: the check failed, but not on the hold share"; exit 1; fi
+endef
+
 cell-shares-bad: $(FLOW)/final.odb
-	@mkdir -p $(REPORTS)/bad
-	@sed -E 's/(^|[ (])_([0-9]+)_([ )]|$$)/\1hold9\2\3/g' $(FLOW)/final.def > $(REPORTS)/bad/hold_renamed.def
-	@grep -q -m 1 -E '^ *- hold9[0-9]+ ' $(REPORTS)/bad/hold_renamed.def || \
-	  { echo "cell-shares-bad: no synthesized cell to rename in $(FLOW)/final.def"; exit 1; }
-	@if SHARES_DEF=$(REPORTS)/bad/hold_renamed.def $(REPORT_SESSION) scripts/cell_shares.tcl > $(REPORTS)/bad/cell_shares.log 2>&1; then \
-	  echo "cell-shares-bad: the check passed a layout full of hold buffers"; exit 1; \
-	elif grep '^FAIL: hold buffers' $(REPORTS)/bad/cell_shares.log; then \
-	  echo "cell-shares-bad: the inflated hold share was refused"; \
-	else $(report_lines) $(REPORTS)/bad/cell_shares.log | tail -20; echo "cell-shares-bad: the check failed, but not on the hold share"; exit 1; fi
+	$(call cell_shares_bad_recipe,$(FLOW)/final.def,$(REPORTS)/bad)
 
 # HAND-OFF SDC
 # The hand-off SDCs source nothing: every mean-arrival reference of the sign-off
