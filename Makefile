@@ -310,7 +310,7 @@ ci:
 	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad latency latency-bad ci-layout equivalence \
-  ci-eco-function eco-equivalence race race-bad bench-four-state bench-random
+  ci-eco-function eco-equivalence race race-bad bench-four-state bench-random ci-compact
 
 # The revision 1.1 ECO: its sign-off configuration and checks.
 ECO_SIGNOFF_CONFIG = signoff/zamora_slm_eco.toml
@@ -509,3 +509,133 @@ compact-flow: $(COMPACT_FLOW)/final.odb $(COMPACT_FLOW)/final.spef
 compact-feed-points: $(COMPACT_FLOW)/reports/ir_drop.txt
 	@mkdir -p signoff/compact
 	$(CHECK_PYTHON) scripts/feed_points.py $(COMPACT_FLOW)/reports signoff/compact
+
+# COMPACT CHECKS
+# The compact's own checks, each with a run on a broken copy that must fail:
+# floorplan, scan shift and equivalence on its layout, its clock report and
+# cell shares, and its hand-off. The checks on revision 1.1's RTL are the ECO's.
+COMPACT_CHECKS = $(COMPACT)/checks
+COMPACT_REPORTS = $(COMPACT)/reports
+COMPACT_SIGNOFF_CONFIG = signoff/zamora_slm_compact.toml
+compact_sums = $(foreach file,$(1),$(COMPACT_SUMS)$(abspath $(file)).sum)
+
+.PHONY: compact-floorplan compact-floorplan-bad compact-scan compact-scan-bad compact-clock-report compact-clock-report-bad \
+  compact-cell-shares compact-cell-shares-bad compact-equivalence compact-equivalence-bad handoff-compact \
+  compact-handoff-sdc-bad compact-check-lef-bad compact-picture compact-checks signoff-compact ci-compact
+
+# FLOORPLAN
+# The outline targets are the compact's own, from its settings.
+compact-floorplan: $(COMPACT_FLOW)/final.odb
+	@test -f $(COMPACT_FLOW)/final.def || { echo "compact-floorplan: no $(COMPACT_FLOW)/final.def; run make compact-flow first"; exit 1; }
+	$(call floorplan_check,$(COMPACT_FLOW)/place.def,$(COMPACT_ENV))
+	$(call floorplan_check,$(COMPACT_FLOW)/final.def,$(COMPACT_ENV))
+
+# The check must refuse an outline grown north by 20 rows, whose die is then
+# over its area and whose core is off its aspect, and a macro mirrored across
+# its row, whose pins then face away from the band. This copy of the final DEF
+# has all three (a row added above the core, the die grown with it, the first
+# macro mirrored), and the target fails unless the check fails on each.
+compact_floorplan_bad = $(COMPACT_CHECKS)/floorplan_bad
+compact-floorplan-bad: $(COMPACT_FLOW)/final.odb
+	@mkdir -p $(compact_floorplan_bad)
+	@awk -v grow=20 -v flipped=$(compact_floorplan_bad)/flipped.txt ' \
+	  NR == FNR { if (!/^ROW /) { if (rows) nextfile; next } \
+	    rows = 1; y = $$5 + 0; \
+	    if (top == "" || y > top) { top = y; line = $$0 } \
+	    if (low == "" || y < low) { above = low; low = y } else if (y > low && (above == "" || y < above)) above = y; \
+	    next } \
+	  FNR == 1 { pitch = above - low; if (pitch <= 0) exit 1 } \
+	  /^DIEAREA / { $$8 += grow * pitch } \
+	  in_rows && !/^ROW / { saved = $$0; $$0 = line; $$2 = "ROW_GROWN"; $$5 = top + grow * pitch; print; $$0 = saved; in_rows = 0; added = 1 } \
+	  /^ROW / { in_rows = 1 } \
+	  !flip && /fakeram[^ ]* \+ (FIXED|FIRM|PLACED) \( -?[0-9]+ -?[0-9]+ \) (N|S|FN|FS) ;/ { \
+	    split("N FS FS N S FN FN S", mirror, " "); \
+	    for (i = 1; i < 8; i += 2) if ($$10 == mirror[i]) { $$10 = mirror[i + 1]; break } \
+	    print $$2 > flipped; flip = 1 } \
+	  { print } \
+	  END { exit !(pitch > 0 && added && flip) }' $(COMPACT_FLOW)/final.def $(COMPACT_FLOW)/final.def > $(compact_floorplan_bad)/broken.def || \
+	  { echo "compact-floorplan-bad: no broken copy of $(COMPACT_FLOW)/final.def"; exit 1; }
+	@if $(call floorplan_check,$(compact_floorplan_bad)/broken.def,$(COMPACT_ENV)) > $(compact_floorplan_bad)/broken.log 2>&1; then \
+	  echo "compact-floorplan-bad: the check passed a broken DEF"; exit 1; fi
+	@macro=$$(tr -d '\\' < $(compact_floorplan_bad)/flipped.txt); log=$(compact_floorplan_bad)/broken.log; \
+	grep -q '^FAIL: die area .* is over' $$log && grep -q '^FAIL: core aspect ' $$log && tr -d '\\' < $$log | grep -q -F "FAIL: $$macro in the " || \
+	  { grep -E '^FAIL|check_floorplan' $$log; echo "compact-floorplan-bad: the check failed, but not on the die area, the core aspect and $$macro"; exit 1; }; \
+	grep -E '^FAIL: (die area|core aspect|.* row is )' $$log; echo "compact-floorplan-bad: the grown outline and the mirrored macro were refused"
+
+# SCAN SHIFT
+compact-scan: $(CHECKS)/models/cells.v $(COMPACT_FLOW)/final.odb
+	@test -f $(COMPACT_FLOW)/final.v || { echo "compact-scan: no $(COMPACT_FLOW)/final.v; run make compact-flow first"; exit 1; }
+	@$(call scan_run,$(COMPACT_FLOW)/final.v,$(COMPACT_CHECKS)/scan); \
+	if [ $$status -ne 0 ]; then echo "compact-scan: FAILED, see $(COMPACT_CHECKS)/scan"; exit 1; fi; echo "compact-scan: passed"
+
+compact-scan-bad: $(CHECKS)/models/cells.v $(COMPACT_FLOW)/final.odb
+	$(call scan_bad_recipe,$(COMPACT_FLOW)/final.v,$(COMPACT_CHECKS)/scan_bad,3 4)
+
+# CLOCK REPORT AND CELL SHARES
+compact-clock-report: $(COMPACT_FLOW)/final.spef
+	@$(call clock_report_run,$(COMPACT_FLOW)/final.def,$(COMPACT_FLOW)/final.spef,$(COMPACT_REPORTS),$(COMPACT_ENV)); exit $$status
+
+compact-clock-report-bad: $(COMPACT_FLOW)/final.spef
+	$(call clock_report_bad_recipe,$(COMPACT_FLOW)/final.def,$(COMPACT_FLOW)/final.spef,$(COMPACT_REPORTS)/bad,$(COMPACT_ENV))
+
+compact-cell-shares: $(COMPACT_FLOW)/final.odb
+	@$(call cell_shares_run,$(COMPACT_FLOW)/final.def,$(COMPACT_REPORTS),$(COMPACT_ENV)); exit $$status
+
+compact-cell-shares-bad: $(COMPACT_FLOW)/final.odb
+	$(call cell_shares_bad_recipe,$(COMPACT_FLOW)/final.def,$(COMPACT_REPORTS)/bad,$(COMPACT_ENV))
+
+# EQUIVALENCE
+# The compact's netlist against revision 1.1's patched RTL, hinted by its synthesis.
+compact_equivalence_folder = $(shell readlink -f $(BUILD))/compact/checks
+compact-equivalence compact-equivalence-bad: DESIGN_FILES := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
+compact-equivalence compact-equivalence-bad: EQUIVALENCE_STAGES = $(ECO_SYNTH)/stages
+compact-equivalence: $(ECO_NETLIST) $(COMPACT_FLOW)/final.odb
+	@test -f $(COMPACT_FLOW)/final.v || { echo "compact-equivalence: no $(COMPACT_FLOW)/final.v; run make compact-flow first"; exit 1; }
+	@$(call equivalence_run,$(COMPACT_FLOW)/final.v,$(compact_equivalence_folder)/equivalence); \
+	if [ $$status -ne 0 ]; then echo "compact-equivalence: FAILED, see $(COMPACT_CHECKS)/equivalence/run.log"; exit 1; fi; echo "compact-equivalence: passed"
+
+compact-equivalence-bad: $(ECO_NETLIST) $(COMPACT_FLOW)/final.odb
+	$(call equivalence_bad_recipe,$(COMPACT_FLOW)/final.v,$(compact_equivalence_folder))
+
+# HAND-OFF
+# The compact's views from its own database. The read-back compares with the
+# timing figures of a whole sign-off run of the compact, which are taken from
+# that run's report once it has passed, and the target fails until they exist:
+#   make compact-flow
+#   signoff run signoff/zamora_slm_compact.toml -j 8 --out build/signoff/compact_full
+#   python3 scripts/signoff_timing.py build/signoff/compact_full/report.json compact_full runs/signoff_timing_compact.csv
+HANDOFF_COMPACT = $(BUILD)/handoff_compact
+COMPACT_SIGNOFF_TIMING = runs/signoff_timing_compact.csv
+handoff-compact: compact-flow
+	@test -f $(COMPACT_SIGNOFF_TIMING) || { echo "handoff-compact: no $(COMPACT_SIGNOFF_TIMING) to read the hand-off SDCs back against;" \
+	  "write it from a whole sign-off run of $(COMPACT_SIGNOFF_CONFIG) with scripts/signoff_timing.py"; exit 1; }
+	$(call handoff_recipe,$(COMPACT_FLOW),$(COMPACT)/views,$(COMPACT_REPORTS),$(HANDOFF_COMPACT),$(HANDOFF_CHECK)_compact,$(COMPACT_SIGNOFF_TIMING),$(COMPACT_ENV))
+
+compact-handoff-sdc-bad:
+	@$(COMPACT_ENV) $(MAKE) --no-print-directory HANDOFF=$(HANDOFF_COMPACT) HANDOFF_CHECK=$(HANDOFF_CHECK)_compact SIGNOFF_TIMING=$(COMPACT_SIGNOFF_TIMING) handoff-sdc-bad
+
+compact-check-lef-bad:
+	$(call check_lef_bad_recipe,$(HANDOFF_COMPACT),$(HANDOFF_CHECK)_compact/lef_bad,handoff-compact,$(COMPACT_ENV))
+
+# PICTURE
+compact-picture: runs/$(DESIGN)_compact.png
+runs/$(DESIGN)_compact.png: $(call compact_sums,$(COMPACT_FLOW)/final.odb flow/picture.tcl)
+	@mkdir -p runs $(COMPACT_FLOW)/logs
+	QT_QPA_PLATFORM=offscreen $(COMPACT_ENV) PICTURE_DEF=$(COMPACT_FLOW)/final.def PICTURE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl \
+	  > $(COMPACT_FLOW)/logs/picture.log 2>&1 && test -s $@ || { tail -20 $(COMPACT_FLOW)/logs/picture.log; echo "compact-picture: no $@"; exit 1; }
+
+# SIGN-OFF
+# The hand-off and its refusal targets run in this order, after the other checks.
+COMPACT_CHECK_TARGETS = compact-floorplan compact-floorplan-bad compact-scan compact-scan-bad \
+  compact-clock-report compact-clock-report-bad compact-cell-shares compact-cell-shares-bad \
+  compact-equivalence compact-equivalence-bad eco-latency latency-bad eco-xcheck xcheck-bad race race-bad \
+  bench-four-state bench-random handoff-compact compact-handoff-sdc-bad compact-check-lef-bad
+compact-checks: $(COMPACT_CHECK_TARGETS)
+
+signoff-compact: compact-flow compact-checks compact-picture
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The floorplan check and the early run on the compact's placement.
+ci-compact: compact-place
+	$(call floorplan_check,$(COMPACT_FLOW)/place.def,$(COMPACT_ENV))
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_FLOW)/place.def --out $(BUILD)/signoff/ci_compact_early -j $(SIGNOFF_CORES)
