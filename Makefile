@@ -194,14 +194,15 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 # GDS then differed in their dates, and the closing check refused them). The
 # read-back compares with the figures of the same database's sign-off run.
 # $(1) database folder, $(2) views folder, $(3) clock report folder,
-# $(4) hand-off folder, $(5) read-back folder, $(6) sign-off figures.
+# $(4) hand-off folder, $(5) read-back folder, $(6) sign-off figures,
+# $(7) variables that every session is given.
 handoff_database = $(addprefix $(1)/final.,odb def v spef gds)
 define handoff_recipe
 	@for file in $(call handoff_database,$(1)); do test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
 	@rm -rf $(4) && mkdir -p $(4) $(2) $(3) $(1)/logs
 	@md5sum $(call handoff_database,$(1)) > $(4)/database.md5
 	@for corner in slow fast; do \
-	  FLOW_BUILD=$(1) VIEW_CORNER=$$corner VIEW_DIR=$(2) $(LAYOUT) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || \
+	  $(7) FLOW_BUILD=$(1) VIEW_CORNER=$$corner VIEW_DIR=$(2) $(LAYOUT) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || \
 	    { tail -20 $(1)/logs/views_$$corner.log; echo "handoff: the views at $$corner failed"; exit 1; }; \
 	  echo "handoff: views at $$corner in $(2)"; \
 	done
@@ -209,15 +210,12 @@ define handoff_recipe
 	cp $(1)/final.v $(4)/$(DESIGN).v
 	cp $(1)/final.spef $(4)/$(DESIGN).spef
 	cp $(2)/$(DESIGN).lef $(2)/$(DESIGN)_slow.lib $(2)/$(DESIGN)_fast.lib $(4)/
-	@$(MAKE) --no-print-directory HANDOFF=$(4) HANDOFF_CHECK=$(5) SIGNOFF_TIMING=$(6) handoff-sdc
-	@status=0; for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(1)/final.def CLOCK_SPEF=$(1)/final.spef \
-	    $(REPORT_SESSION) scripts/clock_report.tcl > $(3)/clock_$$corner.log 2>&1 || status=1; \
-	  $(report_lines) $(3)/clock_$$corner.log | tee $(3)/clock_$$corner.txt; \
-	done; [ $$status -eq 0 ] || { echo "handoff: the clock report failed"; exit 1; }
+	@$(7) $(MAKE) --no-print-directory HANDOFF=$(4) HANDOFF_CHECK=$(5) SIGNOFF_TIMING=$(6) handoff-sdc
+	@$(call clock_report_run,$(1)/final.def,$(1)/final.spef,$(3),$(7)); \
+	[ $$status -eq 0 ] || { echo "handoff: the clock report failed"; exit 1; }
 	cp $(3)/clock_slow.txt $(4)/$(DESIGN)_clock_slow.txt
 	cp $(3)/clock_fast.txt $(4)/$(DESIGN)_clock_fast.txt
-	tclsh scripts/check_lef.tcl $(4)/$(DESIGN).lef
+	$(strip $(7) tclsh scripts/check_lef.tcl $(4)/$(DESIGN).lef)
 	@md5sum --check --quiet $(4)/database.md5 || { echo "handoff: the routed database changed during the hand-off"; exit 1; }
 	@ls $(4)
 endef
@@ -233,20 +231,29 @@ handoff-1.0.1:
 # The LEF check must refuse an abstract whose outline grew by a site and whose
 # clk pin left the west edge: this copy has both, and the target fails if the
 # check passes it or fails it on anything else.
-check-lef-bad:
-	@test -f $(HANDOFF)/$(DESIGN).lef || { echo "check-lef-bad: no $(HANDOFF)/$(DESIGN).lef; run make handoff first"; exit 1; }
-	@mkdir -p $(BUILD)/handoff_check/bad
+# $(1) hand-off folder, $(2) folder of the copy, $(3) target that makes the
+# hand-off, $(4) variables that the check is given
+define check_lef_bad_recipe
+	@test -f $(1)/$(DESIGN).lef || { echo "$@: no $(1)/$(DESIGN).lef; run make $(3) first"; exit 1; }
+	@mkdir -p $(2)
 	@awk '/^ *SIZE / { $$2 += 0.054 } /PIN clk$$/ { pin = 1 } pin && /^ *RECT / { $$2 += 20; $$4 += 20; pin = 0 } { print }' \
-	  $(HANDOFF)/$(DESIGN).lef > $(BUILD)/handoff_check/bad/moved.lef
-	@if tclsh scripts/check_lef.tcl $(BUILD)/handoff_check/bad/moved.lef > $(BUILD)/handoff_check/bad/lef.log; then \
-	  echo "check-lef-bad: the check passed a LEF with a moved outline and pin"; exit 1; fi
-	@grep -q '^FAIL: outline' $(BUILD)/handoff_check/bad/lef.log && grep -q '^FAIL: pin clk' $(BUILD)/handoff_check/bad/lef.log || \
-	  { cat $(BUILD)/handoff_check/bad/lef.log; echo "check-lef-bad: the check failed, but not on the outline and the clk pin"; exit 1; }
-	@grep '^FAIL' $(BUILD)/handoff_check/bad/lef.log; echo "check-lef-bad: the moved outline and pin were refused"
+	  $(1)/$(DESIGN).lef > $(2)/moved.lef
+	@if $(4) tclsh scripts/check_lef.tcl $(2)/moved.lef > $(2)/lef.log; then \
+	  echo "$@: the check passed a LEF with a moved outline and pin"; exit 1; fi
+	@grep -q '^FAIL: outline' $(2)/lef.log && grep -q '^FAIL: pin clk' $(2)/lef.log || \
+	  { cat $(2)/lef.log; echo "$@: the check failed, but not on the outline and the clk pin"; exit 1; }
+	@grep '^FAIL' $(2)/lef.log; echo "$@: the moved outline and pin were refused"
+endef
+
+check-lef-bad:
+	$(call check_lef_bad_recipe,$(HANDOFF),$(BUILD)/handoff_check/bad,handoff)
 
 # FLOORPLAN CHECK
+# $(1) DEF, $(2) variables that the check is given
+floorplan_check = $(strip FLOORPLAN_DEF=$(1) $(2) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl)
+
 check-floorplan: $(FLOW)/place.odb
-	FLOORPLAN_DEF=$(FLOW)/place.def $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+	$(call floorplan_check,$(FLOW)/place.def)
 
 # The check must refuse a placement with a macro turned upside down and no
 # placement blockage over the keep-out: this copy has both, and the target
@@ -255,7 +262,7 @@ check-floorplan-bad: $(FLOW)/place.odb
 	@mkdir -p $(FLOW)/check
 	@awk '/^ *- PLACEMENT RECT/ { next } !done && /fakeram_256x128 \+ (FIXED|FIRM|PLACED)/ { sub(/\) [A-Z]+ ;/, ") S ;"); done = 1 } { print }' \
 	  $(FLOW)/place.def > $(FLOW)/check/broken.def
-	@if FLOORPLAN_DEF=$(FLOW)/check/broken.def $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW)/check/broken.log 2>&1; then \
+	@if $(call floorplan_check,$(FLOW)/check/broken.def) > $(FLOW)/check/broken.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a broken DEF"; exit 1; \
 	else grep FAIL $(FLOW)/check/broken.log; echo "check-floorplan-bad: the broken DEF was refused"; fi
 
@@ -303,7 +310,7 @@ ci:
 	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad latency latency-bad ci-layout equivalence \
-  ci-eco-function eco-equivalence race race-bad bench-four-state bench-random
+  ci-eco-function eco-equivalence race race-bad bench-four-state bench-random ci-compact
 
 # The revision 1.1 ECO: its sign-off configuration and checks.
 ECO_SIGNOFF_CONFIG = signoff/zamora_slm_eco.toml
@@ -421,7 +428,7 @@ eco-scan: $(CHECKS)/models/cells.v $(ECO_FLOW)/final.odb
 
 eco-floorplan: $(ECO_FLOW)/final.odb
 	@test -f $(ECO_FLOW)/final.def || { echo "eco-floorplan: no $(ECO_FLOW)/final.def; run make eco first"; exit 1; }
-	FLOORPLAN_DEF=$(ECO_FLOW)/final.def FLOORPLAN_RECORD=$(FLOW)/reports/floorplan_sizes.txt $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+	$(call floorplan_check,$(ECO_FLOW)/final.def,FLOORPLAN_RECORD=$(FLOW)/reports/floorplan_sizes.txt)
 
 # The four-state reset check and the latency bounds on the patched RTL, with
 # the copy's benches and cases.
@@ -443,17 +450,10 @@ eco-latency: eco-source
 
 # The clock report and the cell shares of the ECO's layout.
 eco-clock-report: $(ECO_FLOW)/final.spef
-	@mkdir -p $(ECO_REPORTS)
-	@status=0; for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(ECO_FLOW)/final.def CLOCK_SPEF=$(ECO_FLOW)/final.spef \
-	    $(REPORT_SESSION) scripts/clock_report.tcl > $(ECO_REPORTS)/clock_$$corner.log 2>&1 || status=1; \
-	  $(report_lines) $(ECO_REPORTS)/clock_$$corner.log | tee $(ECO_REPORTS)/clock_$$corner.txt; \
-	done; exit $$status
+	@$(call clock_report_run,$(ECO_FLOW)/final.def,$(ECO_FLOW)/final.spef,$(ECO_REPORTS)); exit $$status
 
 eco-cell-shares: $(ECO_FLOW)/final.odb
-	@mkdir -p $(ECO_REPORTS)
-	@SHARES_DEF=$(ECO_FLOW)/final.def $(REPORT_SESSION) scripts/cell_shares.tcl > $(ECO_REPORTS)/cell_shares.log 2>&1; status=$$?; \
-	$(report_lines) $(ECO_REPORTS)/cell_shares.log | tee $(ECO_REPORTS)/cell_shares.txt; exit $$status
+	@$(call cell_shares_run,$(ECO_FLOW)/final.def,$(ECO_REPORTS)); exit $$status
 
 # The hand-off from the ECO's database (make handoff) carries the clock report
 # and the read-back of its SDCs; the refusal targets run on that hand-off.
@@ -509,3 +509,133 @@ compact-flow: $(COMPACT_FLOW)/final.odb $(COMPACT_FLOW)/final.spef
 compact-feed-points: $(COMPACT_FLOW)/reports/ir_drop.txt
 	@mkdir -p signoff/compact
 	$(CHECK_PYTHON) scripts/feed_points.py $(COMPACT_FLOW)/reports signoff/compact
+
+# COMPACT CHECKS
+# The compact's own checks, each with a run on a broken copy that must fail:
+# floorplan, scan shift and equivalence on its layout, its clock report and
+# cell shares, and its hand-off. The checks on revision 1.1's RTL are the ECO's.
+COMPACT_CHECKS = $(COMPACT)/checks
+COMPACT_REPORTS = $(COMPACT)/reports
+COMPACT_SIGNOFF_CONFIG = signoff/zamora_slm_compact.toml
+compact_sums = $(foreach file,$(1),$(COMPACT_SUMS)$(abspath $(file)).sum)
+
+.PHONY: compact-floorplan compact-floorplan-bad compact-scan compact-scan-bad compact-clock-report compact-clock-report-bad \
+  compact-cell-shares compact-cell-shares-bad compact-equivalence compact-equivalence-bad handoff-compact \
+  compact-handoff-sdc-bad compact-check-lef-bad compact-picture compact-checks signoff-compact ci-compact
+
+# FLOORPLAN
+# The outline targets are the compact's own, from its settings.
+compact-floorplan: $(COMPACT_FLOW)/final.odb
+	@test -f $(COMPACT_FLOW)/final.def || { echo "compact-floorplan: no $(COMPACT_FLOW)/final.def; run make compact-flow first"; exit 1; }
+	$(call floorplan_check,$(COMPACT_FLOW)/place.def,$(COMPACT_ENV))
+	$(call floorplan_check,$(COMPACT_FLOW)/final.def,$(COMPACT_ENV))
+
+# The check must refuse an outline grown north by 20 rows, whose die is then
+# over its area and whose core is off its aspect, and a macro mirrored across
+# its row, whose pins then face away from the band. This copy of the final DEF
+# has all three (a row added above the core, the die grown with it, the first
+# macro mirrored), and the target fails unless the check fails on each.
+compact_floorplan_bad = $(COMPACT_CHECKS)/floorplan_bad
+compact-floorplan-bad: $(COMPACT_FLOW)/final.odb
+	@mkdir -p $(compact_floorplan_bad)
+	@awk -v grow=20 -v flipped=$(compact_floorplan_bad)/flipped.txt ' \
+	  NR == FNR { if (!/^ROW /) { if (rows) nextfile; next } \
+	    rows = 1; y = $$5 + 0; \
+	    if (top == "" || y > top) { top = y; line = $$0 } \
+	    if (low == "" || y < low) { above = low; low = y } else if (y > low && (above == "" || y < above)) above = y; \
+	    next } \
+	  FNR == 1 { pitch = above - low; if (pitch <= 0) exit 1 } \
+	  /^DIEAREA / { $$8 += grow * pitch } \
+	  in_rows && !/^ROW / { saved = $$0; $$0 = line; $$2 = "ROW_GROWN"; $$5 = top + grow * pitch; print; $$0 = saved; in_rows = 0; added = 1 } \
+	  /^ROW / { in_rows = 1 } \
+	  !flip && /fakeram[^ ]* \+ (FIXED|FIRM|PLACED) \( -?[0-9]+ -?[0-9]+ \) (N|S|FN|FS) ;/ { \
+	    split("N FS FS N S FN FN S", mirror, " "); \
+	    for (i = 1; i < 8; i += 2) if ($$10 == mirror[i]) { $$10 = mirror[i + 1]; break } \
+	    print $$2 > flipped; flip = 1 } \
+	  { print } \
+	  END { exit !(pitch > 0 && added && flip) }' $(COMPACT_FLOW)/final.def $(COMPACT_FLOW)/final.def > $(compact_floorplan_bad)/broken.def || \
+	  { echo "compact-floorplan-bad: no broken copy of $(COMPACT_FLOW)/final.def"; exit 1; }
+	@if $(call floorplan_check,$(compact_floorplan_bad)/broken.def,$(COMPACT_ENV)) > $(compact_floorplan_bad)/broken.log 2>&1; then \
+	  echo "compact-floorplan-bad: the check passed a broken DEF"; exit 1; fi
+	@macro=$$(tr -d '\\' < $(compact_floorplan_bad)/flipped.txt); log=$(compact_floorplan_bad)/broken.log; \
+	grep -q '^FAIL: die area .* is over' $$log && grep -q '^FAIL: core aspect ' $$log && tr -d '\\' < $$log | grep -q -F "FAIL: $$macro in the " || \
+	  { grep -E '^FAIL|check_floorplan' $$log; echo "compact-floorplan-bad: the check failed, but not on the die area, the core aspect and $$macro"; exit 1; }; \
+	grep -E '^FAIL: (die area|core aspect|.* row is )' $$log; echo "compact-floorplan-bad: the grown outline and the mirrored macro were refused"
+
+# SCAN SHIFT
+compact-scan: $(CHECKS)/models/cells.v $(COMPACT_FLOW)/final.odb
+	@test -f $(COMPACT_FLOW)/final.v || { echo "compact-scan: no $(COMPACT_FLOW)/final.v; run make compact-flow first"; exit 1; }
+	@$(call scan_run,$(COMPACT_FLOW)/final.v,$(COMPACT_CHECKS)/scan); \
+	if [ $$status -ne 0 ]; then echo "compact-scan: FAILED, see $(COMPACT_CHECKS)/scan"; exit 1; fi; echo "compact-scan: passed"
+
+compact-scan-bad: $(CHECKS)/models/cells.v $(COMPACT_FLOW)/final.odb
+	$(call scan_bad_recipe,$(COMPACT_FLOW)/final.v,$(COMPACT_CHECKS)/scan_bad,3 4)
+
+# CLOCK REPORT AND CELL SHARES
+compact-clock-report: $(COMPACT_FLOW)/final.spef
+	@$(call clock_report_run,$(COMPACT_FLOW)/final.def,$(COMPACT_FLOW)/final.spef,$(COMPACT_REPORTS),$(COMPACT_ENV)); exit $$status
+
+compact-clock-report-bad: $(COMPACT_FLOW)/final.spef
+	$(call clock_report_bad_recipe,$(COMPACT_FLOW)/final.def,$(COMPACT_FLOW)/final.spef,$(COMPACT_REPORTS)/bad,$(COMPACT_ENV))
+
+compact-cell-shares: $(COMPACT_FLOW)/final.odb
+	@$(call cell_shares_run,$(COMPACT_FLOW)/final.def,$(COMPACT_REPORTS),$(COMPACT_ENV)); exit $$status
+
+compact-cell-shares-bad: $(COMPACT_FLOW)/final.odb
+	$(call cell_shares_bad_recipe,$(COMPACT_FLOW)/final.def,$(COMPACT_REPORTS)/bad,$(COMPACT_ENV))
+
+# EQUIVALENCE
+# The compact's netlist against revision 1.1's patched RTL, hinted by its synthesis.
+compact_equivalence_folder = $(shell readlink -f $(BUILD))/compact/checks
+compact-equivalence compact-equivalence-bad: DESIGN_FILES := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
+compact-equivalence compact-equivalence-bad: EQUIVALENCE_STAGES = $(ECO_SYNTH)/stages
+compact-equivalence: $(ECO_NETLIST) $(COMPACT_FLOW)/final.odb
+	@test -f $(COMPACT_FLOW)/final.v || { echo "compact-equivalence: no $(COMPACT_FLOW)/final.v; run make compact-flow first"; exit 1; }
+	@$(call equivalence_run,$(COMPACT_FLOW)/final.v,$(compact_equivalence_folder)/equivalence); \
+	if [ $$status -ne 0 ]; then echo "compact-equivalence: FAILED, see $(COMPACT_CHECKS)/equivalence/run.log"; exit 1; fi; echo "compact-equivalence: passed"
+
+compact-equivalence-bad: $(ECO_NETLIST) $(COMPACT_FLOW)/final.odb
+	$(call equivalence_bad_recipe,$(COMPACT_FLOW)/final.v,$(compact_equivalence_folder))
+
+# HAND-OFF
+# The compact's views from its own database. The read-back compares with the
+# timing figures of a whole sign-off run of the compact, which are taken from
+# that run's report once it has passed, and the target fails until they exist:
+#   make compact-flow
+#   signoff run signoff/zamora_slm_compact.toml -j 8 --out build/signoff/compact_full
+#   python3 scripts/signoff_timing.py build/signoff/compact_full/report.json compact_full runs/signoff_timing_compact.csv
+HANDOFF_COMPACT = $(BUILD)/handoff_compact
+COMPACT_SIGNOFF_TIMING = runs/signoff_timing_compact.csv
+handoff-compact: compact-flow
+	@test -f $(COMPACT_SIGNOFF_TIMING) || { echo "handoff-compact: no $(COMPACT_SIGNOFF_TIMING) to read the hand-off SDCs back against;" \
+	  "write it from a whole sign-off run of $(COMPACT_SIGNOFF_CONFIG) with scripts/signoff_timing.py"; exit 1; }
+	$(call handoff_recipe,$(COMPACT_FLOW),$(COMPACT)/views,$(COMPACT_REPORTS),$(HANDOFF_COMPACT),$(HANDOFF_CHECK)_compact,$(COMPACT_SIGNOFF_TIMING),$(COMPACT_ENV))
+
+compact-handoff-sdc-bad:
+	@$(COMPACT_ENV) $(MAKE) --no-print-directory HANDOFF=$(HANDOFF_COMPACT) HANDOFF_CHECK=$(HANDOFF_CHECK)_compact SIGNOFF_TIMING=$(COMPACT_SIGNOFF_TIMING) handoff-sdc-bad
+
+compact-check-lef-bad:
+	$(call check_lef_bad_recipe,$(HANDOFF_COMPACT),$(HANDOFF_CHECK)_compact/lef_bad,handoff-compact,$(COMPACT_ENV))
+
+# PICTURE
+compact-picture: runs/$(DESIGN)_compact.png
+runs/$(DESIGN)_compact.png: $(call compact_sums,$(COMPACT_FLOW)/final.odb flow/picture.tcl)
+	@mkdir -p runs $(COMPACT_FLOW)/logs
+	QT_QPA_PLATFORM=offscreen $(COMPACT_ENV) PICTURE_DEF=$(COMPACT_FLOW)/final.def PICTURE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl \
+	  > $(COMPACT_FLOW)/logs/picture.log 2>&1 && test -s $@ || { tail -20 $(COMPACT_FLOW)/logs/picture.log; echo "compact-picture: no $@"; exit 1; }
+
+# SIGN-OFF
+# The hand-off and its refusal targets run in this order, after the other checks.
+COMPACT_CHECK_TARGETS = compact-floorplan compact-floorplan-bad compact-scan compact-scan-bad \
+  compact-clock-report compact-clock-report-bad compact-cell-shares compact-cell-shares-bad \
+  compact-equivalence compact-equivalence-bad eco-latency latency-bad eco-xcheck xcheck-bad race race-bad \
+  bench-four-state bench-random handoff-compact compact-handoff-sdc-bad compact-check-lef-bad
+compact-checks: $(COMPACT_CHECK_TARGETS)
+
+signoff-compact: compact-flow compact-checks compact-picture
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The floorplan check and the early run on the compact's placement.
+ci-compact: compact-place
+	$(call floorplan_check,$(COMPACT_FLOW)/place.def,$(COMPACT_ENV))
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_FLOW)/place.def --out $(BUILD)/signoff/ci_compact_early -j $(SIGNOFF_CORES)
