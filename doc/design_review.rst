@@ -189,25 +189,25 @@ The rows below are what did not hold.
    * - RC-1
      - medium
      - The plan scales the flow's VSS estimate by release 1.1's ratio to about 2.1% in the south-west pocket. Sign-off reads otherwise in ``compact_try1``: VDD 1.99% (release 1.1 1.13%) at the north-east corner beside ``u_state.g_ps[1]`` (291.1, 197.4 um), where the ratio predicts 1.05%, and VSS 1.65% at the peer-ID table (5.3, 189.3 um). The pocket reads 0.84%. The 40 um VDD lattice ends 26.5 um short of the east edge and 39 um short of the north edge, and the flush peer-state bank draws its 2 mW there. The flow's estimate gives that corner only 7.7 mV, so it cannot rank the compact's corners.
-     - The plan gives sign-off's figure and place for each rail and drops the ratio argument. The integration notes give the compact's feed-point origin (VDD at 12.08, 11.08 um, VSS offset by half a pitch) as a requirement on the chip's bumps, because the north-east margin depends on it. If the chip cannot meet it, the M8 and M9 straps widen to 2.0 um.
-     - sign-off ``ir`` on the compact configuration; ``ir_drop.txt`` of the compact flow
+     - The plan gives sign-off's figure and place for each rail and drops the ratio argument. The integration notes give the compact's feed points (VDD from 12.08, 11.08 um, VSS offset by half a pitch) as what the chip's bumps must give, because the north-east corner's margin depends on them. On the layout of record sign-off reads 2.02% on VDD and 1.65% on VSS.
+     - sign-off ``ir`` in run ``compact-record`` (runs, Compact layout)
    * - RC-2
      - medium
      - The south-west pocket, empty in release 1.1 (0 of 1,647 um2), holds 697 of 1,264 um2 (55%) in the compact. These are 4,681 cells of lane 1's multipliers, up to 84 um from the band. The flow's estimate puts its worst VSS drop there, 19.18 mV (3.04%) at ``_132949_`` (FAx1, 7.9, 14.6 um), with 6 cells over the 18.9 mV limit. The plan's region table lumps the pocket with the channels at 50%.
-     - Global placement holds the pocket (1.08 to 16.94 by 1.08 to 85.1 um) to 30% with a partial blockage, as it does the keep-out ring, so that lane 1 stays in the band. The plan lists the pocket as a region of its own.
-     - ``scripts/floorplan_regions.tcl`` on the compact's placed DEF; ``ir_drop.txt`` under 3% on both rails
+     - The plan lists the pocket as a region of its own (56% on the layout of record). The partial blockage was not made: sign-off, which decides the drop, read 0.84% in the pocket in ``compact_try1``, and the lane's paths through it meet setup at sign-off. The flow's vectorless estimate stays over 3% on VSS there (3.15% on the layout of record), which is listed as open in the run record.
+     - ``scripts/floorplan_regions.tcl`` on the compact's placed DEF; sign-off ``ir`` and ``slack`` in run ``compact-record``
    * - RC-3
      - medium
      - The ring moved global routing's last overflow from the keep-out's edges into the 1.08 um die margin (``congestion.rpt``: usage 24 of 22 at 90.63, 0.00 and 23 of 22 at 123.69, 0.00, under RE banks 3 and 4). In the compact's final DEF, 187 nets run wires of 1.5 um or more below the south macro row (7.05 mm on M2, M4 and M6) and 103 above the north row (4.07 mm). Release 1.1 had 10 nets (0.37 mm) and 67 (2.88 mm). The margin has no rails or straps and is not in the plan's track counts. These wires lie within 1.1 um of the block edge.
-     - The compact's routing blocks M2 to M7 in the die margin outside the pin stubs. The band's overflow is then cured in the band, with a wider or lower ring (8 um, or 40%). The result must route without router violations.
-     - route stage (``GRT-9038`` overflow in ``route.log``, router DRC); sign-off ``routing``
+     - The compact blocks, in the margin along each edge, the layers that would run along it, and leaves 1 um windows at the pins, made after the second global placement places the pins. The layout of record routes with no router violation and no wire along the margin outside the windows. The ring was not changed, and global route still ends with 29 tracks of overflow, all on edges with free tracks (runs, Compact layout).
+     - ``make compact-floorplan`` (wires along the margin); route stage; sign-off ``routing`` in run ``compact-record``
    * - RC-4
      - medium
      - The compact has no own checks in the Makefile. There are no ``compact-floorplan``, ``compact-clock-report``, ``compact-scan`` or ``compact-equivalence`` targets, so the figures above come only from the trial's reports. ``signoff/zamora_slm_compact.toml`` includes ``signoff/compact/feed_40um.toml``, which ``make compact-feed-points`` writes into the source tree and which is not committed. A clean checkout cannot read the compact's sign-off configuration. ``scripts/check_floorplan.tcl`` run by hand with ``flow/compact.tcl`` on the placed DEF passes every line (starting utilization 72.10%).
-     - Add the four targets as for the ECO, with the compact's DEF, SPEF and settings. Commit the compact's feed-point files, or make the compact's sign-off target depend on ``compact-feed-points``.
+     - The compact has every own check of the ECO, each with a refusal run, in ``make compact-checks``, which ``make signoff-compact`` runs before the sign-off command. The compact's feed-point files are committed under signoff/compact/.
      - ``make compact-floorplan``, ``make compact-clock-report``, ``make compact-scan``, ``make compact-equivalence``; sign-off on a clean checkout
    * - RC-5
      - note
-     - Several figures in the plan are wrong. The east edge has 167 ports, not 168. A channel-state stack pair has 491 tracks for 556 pins (12% fewer, not 8%). The north macros stand at 126.072 to 210.072 um, 12 nm above the core's top at 210.060 um, because the macro placement rounds 126.060 um up to the 0.024 um grid. Release 1.1's 140.640 um lies on that grid. The plan also says the targets are unchanged, but the outline's starting utilization is 72.1% against the requirements' 63%. The floorplan check now tests ``start_min 0.720`` in place of ``start_max 0.650``.
-     - Correct the figures. The floorplan stage rounds the north row's origin down to the grid. The plan states the derivative's outline as its own target and gives the reason.
+     - Several figures in the plan are wrong. The east edge has 167 ports, not 168. A channel-state stack pair has 491 tracks for 556 pins (12% fewer, not 8%). The north macros stand at 126.072 to 210.072 um, 12 nm above the core's top at 210.060 um, because the macro placement lifts a macro until its pins lie on M4 tracks. The plan also says the targets are unchanged, but the outline's starting utilization is 72.1% against the requirements' 63%. The floorplan check now tests ``start_min 0.720`` in place of ``start_max 0.650``.
+     - The figures and the statement of the targets are corrected. The compact's floorplan moves such a bank down by whole M4 pitches, and the floorplan check fails a bank past the core. Release 1.1's north banks stand 24 nm past its core's top edge; its database is kept as released.
      - ``make compact-floorplan`` (macros inside the core)
