@@ -2,8 +2,148 @@ Integration notes
 =================
 
 Zamora-SLM is delivered as one flat hard block, ``zamora_slm``, for each of the modem's two sidelink carriers.
-These notes give what the chip needs to place, power, clock and time it, for release 1.1: revision 1.1 of the RTL, as a functional ECO on the routed database of release 1.0.1.
+These notes give what the chip needs to place, power, clock and time it, for release 1.1: revision 1.1 of the RTL, as a functional ECO on the routed database of release 1.0.1, and for release 1.2's compact derivative of it.
 Figures marked as estimates rest on the fakeram abstracts and their typical-only timing.
+
+Release 1.2: the compact derivative
+-----------------------------------
+
+Release 1.2 adds ``zamora_slm_compact``, a second layout of revision 1.1 in a smaller outline, for a carrier where area counts more than the release 1.1 footprint.
+Its function, registers, ports, ``ID`` (0x5A53_4C02), constraints, port budgets and scan chains (16 chains, 19,017 flops) are release 1.1.1's.
+Only the layout differs, so a chip can take either block for either carrier.
+``make handoff-compact`` gathers its views in ``build/handoff_compact/``, with the same files as ``make handoff`` and from its own database.
+The sections after this one give release 1.1's figures; the compact's differences are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Release 1.1.1
+     - Compact
+   * - Die
+     - 337.446 by 225.720 um (76,168.3 um2)
+     - 315.630 by 211.140 um (66,642.1 um2)
+   * - Core utilization by the synthesized cells and macros
+     - 63.0%
+     - 72.1%
+   * - Worst setup at SS, hold at FF (sign-off)
+     - +14.5 ps, +6.9 ps
+     - +16.4 ps, +7.0 ps
+   * - Static drop, VDD and VSS, at 40 um feed points (estimates)
+     - 1.13%, 1.69%
+     - 2.02%, 1.65%
+   * - Power at SS (estimate)
+     - 273.6 mW
+     - 273.3 mW
+
+Pins move with the outline. They stay on the same edges and layers, and the west and east pins stay in the band between the SRAM rows, here 87.08 to 124.06 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span along the edge (um)
+   * - west
+     - ``clk``
+     - 1
+     - 105.56, the east-west midline
+   * - west
+     - ``rst_n``
+     - 1
+     - 118.28
+   * - west
+     - ``s_re_*``
+     - 132
+     - 107.82 to 124.04
+   * - west
+     - ``sci_*``
+     - 66
+     - 87.08 to 120.97
+   * - north
+     - ``tmr_slot``, ``tmr_tx_mask[7:0]``
+     - 9
+     - 266.99 to 267.76
+   * - north
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 32
+     - 4.33 to 310.38
+   * - north
+     - ``scan_en``, ``test_mode``
+     - 2
+     - 254.22 and 312.49
+   * - east
+     - ``m_rpt_*``
+     - 67
+     - 87.08 to 100.72
+   * - east
+     - ``s_axil_*``
+     - 98
+     - 90.83 to 124.04
+   * - east
+     - ``axil_clk``, ``axil_rst_n``
+     - 2
+     - 118.19 and 116.65
+
+Power.
+The drop was signed off with the chip's grid feeding each rail's M9 straps at the points of ``signoff/compact/feed_40um.toml``: VDD at x 12.08, 48.08, 90.08, 132.08, 168.08, 210.08, 252.08 and 288.08 um by y 11.08, 51.08, 91.08, 131.08 and 171.08 um, VSS at x 33.08, 69.08, 111.08, 153.08, 189.08, 231.08, 273.08 and 309.08 um by y 31.08, 71.08, 111.08, 151.08 and 191.08 um.
+The worst VDD drop lies at the north-east corner, beside the peer-state bank, which is 27 um east of and 39 um north of the last VDD point.
+A chip whose bumps fall farther from that corner must check the drop there again.
+
+Clocks.
+The tree is shorter than release 1.1's, so the mean-arrival reference of the port budgets is earlier, and the chip's tree must clock the neighbouring registers of the core-clock interfaces at these arrivals after the block's ``clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - SS, late and early
+     - FF, late and early
+   * - compact: mean-arrival reference
+     - 268.7 and 233.1 ps
+     - 174.1 and 151.3 ps
+   * - compact: registers on ``clk``, earliest to latest (mean)
+     - 259.6 to 288.4 ps (269.9)
+     - 161.6 to 193.1 ps (174.2)
+   * - compact: SRAM clock pins, latest
+     - 301.7 ps
+     - 196.3 ps
+   * - release 1.1.1: mean-arrival reference
+     - 310.2 and 270.3 ps
+     - 200.7 and 175.7 ps
+
+Port margins of the compact, from its hand-off read-back (``make handoff-compact``), in ps, with the same meaning as in section Clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Neighbour may be late by (SS / FF)
+     - Neighbour may be early by (SS / FF)
+   * - RE stream in
+     - 320 ps
+     - 62 / 177
+     - 38 / 10
+   * - SCI in
+     - 280 ps
+     - 57 / 209
+     - 50 / 20
+   * - timer in
+     - 355 ps
+     - 21 / 176
+     - 94 / 26
+   * - reports in (``m_rpt_tready``)
+     - 285 ps
+     - 88 / 228
+     - 61 / 19
+   * - RE, SCI, reports out
+     - 320, 280, 285 ps
+     - 102 / 52 (reports out the smallest)
+     - 123 / 232 (RE out the smallest)
+
+Against release 1.1.1 the timer inputs have less room for a late neighbour at SS (21 ps against 69), and the RE stream has 10 ps for an early neighbour at FF (12 ps before), which the chip's skew between those neighbours and the block's mean arrival must stay inside.
 
 Release 1.1 against release 1.0.1
 ---------------------------------
