@@ -97,3 +97,10 @@ The other 24 checks passed as well.
 Setup is +16.4 ps at SS and hold +7.0 ps at FF in both modes, against +14.5 and +6.85 ps in release 1.1.
 The drop is 2.02% on VDD and 1.65% on VSS (release 1.1: 1.13% and 1.69%), and power 273.3 mW at SS; both are estimates on the fakeram views.
 Its figures are the compact's rows of runs/signoff.csv, and its worst slacks by mode and corner are runs/signoff_timing_compact.csv (written by ``scripts/signoff_timing.py``), which the compact's hand-off read-back compares with.
+
+Open
+----
+
+- Global route ends with overflow (29 tracks on 29 edges, each with free tracks) in every trial. Three changes were judged at global route (the ring, the closed margin with and without windows at the pins); none reached zero.
+- The flow's own vectorless drop estimate reads 3.15% on VSS in the south-west pocket, over the 3% limit, where sign-off reads 1.65% at its worst point. Sign-off's figure is the one signed off; the estimate is kept as the flow's report.
+- The picture, runs/zamora_slm_compact.png, is of this layout (``make compact-picture``).
