@@ -6,6 +6,44 @@ It has about 79,000 standard cells with four estimation lanes.
 
 ![Layout of zamora_slm](runs/zamora_slm.png)
 
+## Release 1.2
+
+Release 1.2 adds `zamora_slm_compact`, revision 1.1 laid out again in a smaller outline: 315.630 by 211.140 um, 66,642 um2 of die against release 1.1.1's 76,168 um2 (12.5% less), at 72.1% core utilization.
+Its RTL, testbench, constraints, function, registers and `ID` are release 1.1.1's; only the floorplan and the layout are new (doc/plan.rst, section Compact derivative; doc/integration.rst, section Release 1.2).
+Release 1.2 is commit c64dd51.
+`make signoff-compact SIGNOFF_FLAGS=--release` from a fresh clone of it, with an empty build folder, passed every own check of the compact and gave **SIGNOFF PASS** on signoff/zamora_slm_compact.toml, its die-area goal judged (run `release-1.2`, runs/release_1_2.rst).
+Releases 1.1.1 and 1.0.1 still build byte for byte from the same commit (runs/release_1_2.rst).
+
+![Layout of zamora_slm_compact](runs/zamora_slm_compact.png)
+
+The compact's targets are the specification's, with its own outline: at least 72.0% of the core filled by revision 1.1's synthesized cells and the macros, and a die of at most 66,800 um2.
+Figures are from run `release-1.2` on commit c64dd51: sign-off's report on the compact's configuration, or an own check that `make signoff-compact` ran in the same build.
+Release 1.1.1's are from its run `release-1.1.1`. Power, drop and SRAM path figures rest on the fakeram views and are estimates.
+
+| Target | Specification | Compact (run `release-1.2`) | Release 1.1.1 | Status |
+| --- | --- | --- | --- | --- |
+| die area | at most 66,800 um2, 3:2 core, long side east-west | 315.630 by 211.140 um, 66,642 um2; core aspect 1.5000 (`make compact-floorplan`, sign-off goals) | 76,168 um2 | met |
+| utilization | at least 72.0% by synthesized cells and macros | 72.1% (`make compact-floorplan`) | 63.0% | met |
+| core clock | 709 ps, setup at SS, hold at FF, both modes | setup +16.4 ps, hold +7.0 ps (sign-off slack) | +14.5 ps, +6.9 ps | met |
+| scan shift | 10 ns, 16 balanced chains | setup +466.7 ps at SS; 16 chains of 1,188 to 1,189 flops, all 19,017 flops shifted (`make compact-scan`) | +352 ps | met |
+| clock skew | 60 ps over flops and SRAM clock pins | 42.2 ps at SS, 34.8 ps at FF (`make compact-clock-report`) | 33.4 ps, 25.3 ps | met |
+| insertion delay | 380 ps, 450 ps on the divided clock | 301.7 ps and 277.1 ps at SS | 331.1 ps and 316.4 ps | met |
+| hold buffers | under 7% of cell area | 0.88% (`make compact-cell-shares`) | 0.85% | met |
+| SLVT cells | at most 35% | 12.2% of cells | 15.5% | met |
+| static IR drop | 3% per rail at SS, feed every 40 um per rail | VDD 2.02%, VSS 1.65% (sign-off ir) | 1.13%, 1.69% | met |
+| port budgets | as the limits give | sign-off sdc, clocks and slack pass; hand-off read-back equal to sign-off (`make handoff-compact`) | same | met |
+| keep-out | 20 by 20 um on the midline, a third in from the west | empty and blocked (`make compact-floorplan`) | same | met |
+| pins | clock, RE, SCI west; timer north; reports, AXI4-Lite east; scan north | every port on its edge, clk on the midline (`make compact-floorplan`, LEF check in `make handoff-compact`) | same edges | met |
+| layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7 (sign-off routing, `make compact-floorplan`) | same | met |
+| RE bank to lane input, channel-state loop | 4 and 7 cycles | 4 and 7 at most (`make eco-latency`, same RTL) | same | met |
+| report latency | 24,000 cycles | 21,241 cycles (sign-off goals) | 21,241 | met |
+| equivalence | routed netlist equal to revision 1.1's RTL | proved (`make compact-equivalence`; sign-off equiv and rtl) | proved | met |
+| DRC and LVS | as release 1.1.1 | sign-off drc and lvs pass | pass | met |
+| wire length | | 783,488 um | 731,846 um | |
+| power | | 273.3 mW at SS | 273.6 mW | |
+
+Open in the compact (runs/compact_layout.rst): global route ends with 29 tracks of overflow, each on an edge with free tracks, and the flow's own vectorless drop estimate reads 3.15% on VSS, where sign-off reads 1.65%.
+
 ## Release 1.1.1
 
 Release 1.1.1 is commit b33dc39, with release 1.1's layout and logic.
@@ -91,10 +129,12 @@ The test command, which CI runs, is `make ci`.
 | `make handoff-1.0.1` | the same from the frozen database, as release 1.0.1, in build/handoff_1.0.1 |
 | `make picture` | the layout picture in runs/, of the ECO's database |
 | `make cases` | regenerates the test cases from the reference model |
-| `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; the latency bounds; equivalence of the routed netlist with the RTL; for revision 1.1 the bench on the patched copy, the ECO through routing and its equivalence, the start and write order, and the bench's runs in four states and from random starts) |
+| `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; the latency bounds; equivalence of the routed netlist with the RTL; for revision 1.1 the bench on the patched copy, the ECO through routing and its equivalence, the start and write order, and the bench's runs in four states and from random starts; the compact's placement with its floorplan check and the early sign-off) |
 | `make signoff` | rebuilds the frozen database, applies the revision 1.1 ECO, runs its own checks, the hand-off and its sign-off |
 | `make signoff-1.0.1` | the whole sign-off of the frozen database and every own check, as release 1.0.1 |
 | `make eco`, `make eco-checks`, `make eco-report` | the revision 1.1 ECO on the routed database, its own checks, and its changes and slack against the frozen database |
+| `make compact-flow`, `make compact-checks`, `make handoff-compact` | release 1.2's compact derivative under build/compact: its layout from revision 1.1's synthesized netlist with the settings of flow/compact.tcl, its own checks each with a refusal run, and its hand-off in build/handoff_compact |
+| `make signoff-compact` | the compact's layout, own checks, picture and sign-off on signoff/zamora_slm_compact.toml |
 | `make race`, `make bench-four-state`, `make bench-random` | on revision 1.1's RTL: the order of a write and a slot start, and every sign-off bench run in four states and from three random starts and all ones |
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools that tools/README.rst lists with their versions (synthesis, layout, simulation and equivalence).
@@ -109,7 +149,7 @@ Open tools (OpenROAD, Yosys with read_slang, Verilator, KLayout) serve pictures,
 | `model/` | the reference model and the generator of the test cases |
 | `tests/cases/` | the generated test cases |
 | `constraints/` | the SDC of each mode |
-| `flow/` | the layout stages |
+| `flow/` | the layout stages, the shared settings (config.tcl) and the compact's (compact.tcl) |
 | `scripts/` | own checks and reports that the sign-off command does not make |
 | `tools/` | everything that names the four tools |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
