@@ -189,3 +189,33 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 judged
      - frozen DEF and netlist release 1.0.1's
      - release_1_1_1.rst
+   * - compact trials 1 to 5 (``make compact-flow``), release 1.1's arrangement at 72.1%, then the keep-out ring, banks inside the core and a closed die margin
+     - 8a2a157 to 7d83dea
+     - GDS
+     - +11.9 to +25.2 (router's parasitics)
+     - 0
+     - +10.1
+     - 56, 33, 14, 24 and 29 tracks, all with free tracks
+     - 0, 0, 7, 7 and 0 router violations
+     - 66,642 um2 die, 72.1%
+     - compact_layout.rst
+   * - ``compact_try1``: sign-off's layout and timing groups on compact trial 2
+     - 8a2a157
+     - SIGNOFF PARTIAL, every check reached passed
+     - +26.6
+     - 0
+     - +6.8
+     - 33
+     - 0 router violations
+     - drop 1.99% and 1.65%
+     - compact_layout.rst
+   * - ``compact-record``: whole sign-off with ``--record`` on compact trial 5
+     - 7d83dea
+     - SIGNOFF PASS, 29 passed
+     - +16.4
+     - 0
+     - +7.0
+     - 29
+     - 0 judged
+     - 66,642 um2 die, drop 2.02% and 1.65%
+     - compact_layout.rst
