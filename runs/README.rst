@@ -219,3 +219,23 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 judged
      - 66,642 um2 die, drop 2.02% and 1.65%
      - compact_layout.rst
+   * - ``release-1.2``: ``make signoff-compact SIGNOFF_FLAGS=--release`` from a fresh clone, empty build folder
+     - c64dd51
+     - SIGNOFF PASS, 30 passed, with the release bars, record and goals
+     - +16.4
+     - 0
+     - +7.0
+     - 29
+     - 0 judged
+     - compact DEF and netlist those of ``compact-record``
+     - release_1_2.rst
+   * - CI in a fresh clone with an empty HOME (``bash .ci/run``), beside the release run
+     - a4843e1
+     - routed, early and layout sign-off checks, the compact's placement and early run
+     - +14.5
+     - 0
+     - +6.85
+     - as above
+     - 0 router markers
+     - 1,542 s
+     - release_1_2.rst
