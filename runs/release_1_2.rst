@@ -69,3 +69,18 @@ CI
 
 CI (``.ci/run``) passed in a fresh clone of commit a4843e1 (release 1.2 with the review rows updated) with an empty HOME, in 1,542 s beside this run's own checks.
 Its new part, ``ci-compact``, placed the compact, passed its floorplan check and gave SIGNOFF PARTIAL (5 passed) in the early run on the placed DEF.
+
+Release 1.1.1 in the same build
+-------------------------------
+
+Once the compact's sign-off command had started, ``make signoff SIGNOFF_FLAGS=--release`` ran in the same build (4,844 s, its sign-off command beside the compact's).
+It rebuilt release 1.0.1's database and release 1.1's ECO with the same MD5s as release 1.1.1, passed every own check of the ECO and its hand-off, and gave ``SIGNOFF PASS zamora_slm_eco: 31 passed; not applicable: antenna, rebuilt, levels``, with ``frozen``, the goals and the record judged.
+
+.. code-block:: text
+
+   119677645d72b352fd05c9fbfd43aa43  build/flow/final.def
+   acca82cd962ed19761046d2d6499ea3c  build/flow/final.v
+   bbdf6d5c827ce69f3eccfa77fa43762c  build/eco/flow/final.def
+   996e59c361c87a274da401bdfbd90ee8  build/eco/flow/final.v
+
+``make signoff-1.0.1`` was not run in this build; release 1.0.1's database is the frozen one above, byte for byte.

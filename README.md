@@ -12,7 +12,8 @@ Release 1.2 adds `zamora_slm_compact`, revision 1.1 laid out again in a smaller 
 Its RTL, testbench, constraints, function, registers and `ID` are release 1.1.1's; only the floorplan and the layout are new (doc/plan.rst, section Compact derivative; doc/integration.rst, section Release 1.2).
 Release 1.2 is commit c64dd51.
 `make signoff-compact SIGNOFF_FLAGS=--release` from a fresh clone of it, with an empty build folder, passed every own check of the compact and gave **SIGNOFF PASS** on signoff/zamora_slm_compact.toml, its die-area goal judged (run `release-1.2`, runs/release_1_2.rst).
-Releases 1.1.1 and 1.0.1 still build byte for byte from the same commit (runs/release_1_2.rst).
+In the same build, `make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0.1's database and release 1.1's ECO byte for byte and gave SIGNOFF PASS (31 passed) for release 1.1.1 (runs/release_1_2.rst); `make signoff-1.0.1` was not run there.
+CI passed in a fresh clone with an empty HOME in 1,542 s, beside the release run.
 
 ![Layout of zamora_slm_compact](runs/zamora_slm_compact.png)
 
