@@ -26,7 +26,7 @@ set_keep_registers
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 read_sdc -read_dir /opt/signoff $sdc_file
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort $synth_effort -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
