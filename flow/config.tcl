@@ -44,6 +44,7 @@ set top_signal_layer M7
 
 # SYNTHESIS
 set slvt_share_limit 0.35
+set synth_effort medium
 
 # FLOORPLAN
 set site asap7sc7p5t
@@ -80,6 +81,7 @@ set pin_sides {
 }
 set pin_layer_vertical_edge M4
 set pin_layer_horizontal_edge M5
+set pins_from ""                         ;# DEF whose pins a layout keeps, in place of placing its own
 
 # POWER GRID
 set supply_volts 0.63

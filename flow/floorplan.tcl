@@ -162,12 +162,30 @@ proc port_names {patterns} {
   foreach pattern $patterns { foreach port [get_ports $pattern] { lappend names [get_name $port] } }
   return $names
 }
-set west [lsearch -all -inline -not [port_names [dict get $pin_sides west]] clk]
-set_io_pin_constraint -pin_names $west -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [port_names [dict get $pin_sides east]] -region right:$band_low-$band_high
-set_io_pin_constraint -pin_names [port_names [dict get $pin_sides north]] -region top:*
-place_pin -pin_name clk -layer $pin_layer_vertical_edge -location [list [um [$die xMin]] [expr {($core_y + $core_top) / 2}]] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge -corner_avoidance 2
+if {$pins_from eq ""} {
+  set west [lsearch -all -inline -not [port_names [dict get $pin_sides west]] clk]
+  set_io_pin_constraint -pin_names $west -region left:$band_low-$band_high
+  set_io_pin_constraint -pin_names [port_names [dict get $pin_sides east]] -region right:$band_low-$band_high
+  set_io_pin_constraint -pin_names [port_names [dict get $pin_sides north]] -region top:*
+  place_pin -pin_name clk -layer $pin_layer_vertical_edge -location [list [um [$die xMin]] [expr {($core_y + $core_top) / 2}]] -force_to_die_boundary
+  place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge -corner_avoidance 2
+} else {
+  # A layout that keeps another's pins takes each from its DEF, on the same layer and with the same shape.
+  set def [open $pins_from]
+  set text [read $def]
+  close $def
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set copied 0
+  foreach {- name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $text] {
+    set name [string map {\\ ""} $name]
+    place_pin -pin_name $name -layer $layer -location [list [um [expr {$x + ($x1 + $x2) / 2}]] [um [expr {$y + ($y1 + $y2) / 2}]]] \
+      -pin_size [list [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]]]
+    incr copied
+  }
+  set ports [llength [lmap port [$block getBTerms] { if {[$port getSigType] in {POWER GROUND}} continue; set port }]]
+  if {$copied != $ports} { error "floorplan: $copied pins copied from $pins_from, but the design has $ports signal ports" }
+  puts "floorplan: $copied pins copied from $pins_from"
+}
 
 # SCAN FLOPS AND POWER GRID
 swap_to_scan_flops

@@ -137,12 +137,15 @@ proc stitch_scan_chains {} {
     if {$old ne "NULL"} { $out disconnect; prune_driver $old }
     $out connect $previous
 
-    set west_um [$block dbuToMicrons $west]
-    set east_um [$block dbuToMicrons $east]
-    place_pin -pin_name "scan_in\[$chain\]" -layer $::pin_layer_horizontal_edge \
-      -location [list [expr {$west_um + ($east_um - $west_um) / 4}] $top] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $::pin_layer_horizontal_edge \
-      -location [list [expr {$east_um - ($east_um - $west_um) / 4}] $top] -force_to_die_boundary
+    # A layout that keeps another's pins keeps the chain ports where they are.
+    if {$::pins_from eq ""} {
+      set west_um [$block dbuToMicrons $west]
+      set east_um [$block dbuToMicrons $east]
+      place_pin -pin_name "scan_in\[$chain\]" -layer $::pin_layer_horizontal_edge \
+        -location [list [expr {$west_um + ($east_um - $west_um) / 4}] $top] -force_to_die_boundary
+      place_pin -pin_name "scan_out\[$chain\]" -layer $::pin_layer_horizontal_edge \
+        -location [list [expr {$east_um - ($east_um - $west_um) / 4}] $top] -force_to_die_boundary
+    }
     puts "scan: chain $chain has [llength $order] flops"
   }
 }
