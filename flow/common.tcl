@@ -30,6 +30,14 @@ proc read_constraints {tree_built} {
   # the chains from hold repair. The flow frees both, so that shift paths are
   # repaired too; sign-off times each mode under its own constraints.
   foreach port {scan_en test_mode} { catch {unset_case_analysis [get_ports $port]} }
+
+  # Sign-off takes the inputs' reference register by the mean clock arrival
+  # at each corner, where this session takes one for both. A layout may ask
+  # the inputs timed on clk to hold port_hold_margin longer than the SDC asks.
+  if {$::port_hold_margin > 0} {
+    set inputs [get_ports -filter "direction == input" $::port_hold_inputs]
+    set_input_delay -min -add_delay [expr {-$::port_hold_margin}] {*}[at_mean_arrival clk] $inputs
+  }
 }
 
 proc set_wire_values {} {

@@ -129,6 +129,10 @@ set divided_latency_target 450
 # REPAIR
 set hold_margin 10                       ;# ps
 set setup_margin 5
+set port_hold_margin 0                   ;# added for the inputs timed on clk
+set port_hold_inputs {s_re_* sci_* tmr_* m_rpt_tready scan_in*}
+set hold_pad_inputs {}                   ;# inputs padded for hold on their own branch
+set hold_pad_cell HB2xp67_ASAP7_75t_R
 
 # ROUTING
 set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}

@@ -84,6 +84,18 @@ estimate_parasitics -placement
 repair_clock_nets
 report_clock_groups $build/reports/cts_clock_before_repair.txt
 
+# HOLD PADS AT INPUTS
+# Where an input's data and a late select from another input meet in the
+# capture flops' D mux, hold repair pads the D pin and delays the select too.
+# The inputs named in hold_pad_inputs get their pad on their own branch first.
+foreach port [get_ports -quiet $hold_pad_inputs] {
+  set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+  set branch [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]
+  set loads [get_pins -of_objects $branch -filter "direction == input"]
+  set pad [insert_buffer -buffer_cell $hold_pad_cell -load_pins $loads -buffer_name hold_pad -net_name hold_pad]
+  set_dont_touch $pad
+}
+
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
