@@ -1,17 +1,8 @@
 # REVISION 1.1
-# What every layout of revision 1.1 shares: its modes, macro models, scan ports,
+# What every layout of revision 1.1 shares: its macro models, scan ports,
 # port budgets in shift mode, crossings, allowed structure, power mode and the
 # faults planted in its patched copy. Release 1.1's ECO (zamora_slm_eco) and the
 # compact derivative (zamora_slm_compact) both include it.
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # MACROS
 # The kit's fakeram model merges every write into the word with an OR.

@@ -1,4 +1,4 @@
-include = ["signoff/zamora_slm.limits.toml", "signoff/feed_$feed.toml", "signoff/revision_1_1.toml"]
+include = ["signoff/zamora_slm.limits.toml", "signoff/feed_$feed.toml", "signoff/revision_1_1.toml", "signoff/modes_709ps.toml"]
 design = "build/eco/src/design.json"
 
 # FEED POINTS
