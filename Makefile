@@ -639,3 +639,58 @@ signoff-compact: compact-flow compact-checks compact-picture
 ci-compact: compact-place
 	$(call floorplan_check,$(COMPACT_FLOW)/place.def,$(COMPACT_ENV))
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_FLOW)/place.def --out $(BUILD)/signoff/ci_compact_early -j $(SIGNOFF_CORES)
+
+# 1.50 GHZ GRADE
+# zamora_slm_fast synthesizes revision 1.1's patched copy again at a core clock
+# of 666 ps and lays it out in release 1.1.1's outline, with its pins, under
+# build/fast. Its constraints and design file are the released ones at its
+# period (scripts/speed_grade.py), its settings (flow/fast.tcl) are read after
+# the shared ones, and it keeps sums of its own, as the compact does.
+FAST = $(BUILD)/fast
+FAST_PERIOD = 666
+FAST_SYNTH = $(FAST)/synth
+FAST_FLOW = $(FAST)/flow
+FAST_SUMS = $(FAST)/sums
+FAST_SETTINGS = flow/fast.tcl
+FAST_SDC = $(FAST)/constraints/func.sdc
+FAST_NETLIST = $(FAST_SYNTH)/$(DESIGN).v
+FAST_ENV = FLOW_BUILD=$(FAST_FLOW) FLOW_SETTINGS=$(FAST_SETTINGS) NETLIST=$(FAST_NETLIST) SDC_FILE=$(FAST_SDC)
+fast_sums = $(foreach file,$(1),$(FAST_SUMS)$(abspath $(file)).sum)
+
+$(FAST_SUMS)/%.sum: FORCE
+	+$(call take_sum,/$*,md5sum /$*)
+
+$(FAST_SUMS)/settings.%.sum: FORCE
+	+$(call take_sum,flow/config.tcl,$(section_sum))
+
+$(FAST_SUMS)/period.sum: FORCE
+	+$(call take_sum,Makefile,echo $(FAST_PERIOD))
+
+.PHONY: fast-source fast-synth fast-place fast-flow
+
+# CONSTRAINTS AND DESIGN FILE
+fast-source: $(FAST)/design.json
+$(call fast_sums,$(ECO_SRC)/design.json): $(ECO_SRC)/patches.md5
+$(FAST)/design.json: $(FAST_SUMS)/period.sum $(call fast_sums,scripts/speed_grade.py constraints/func.sdc constraints/shift.sdc $(ECO_SRC)/design.json)
+	@$(CHECK_PYTHON) scripts/speed_grade.py $(FAST_PERIOD) $(ECO_SRC)/design.json $(FAST)
+$(FAST_SDC) $(FAST)/constraints/shift.sdc: $(FAST)/design.json
+
+# SYNTHESIS
+fast-synth: $(FAST_NETLIST)
+$(call fast_sums,$(ECO_RTL)): $(ECO_SRC)/patches.md5
+$(call fast_sums,$(FAST_SDC)): $(FAST_SDC)
+$(FAST_NETLIST): $(call fast_sums,$(ECO_RTL) $(wildcard rtl/*.svh) $(FAST_SDC) tools/synth.tcl tools/tools.mk $(FAST_SETTINGS)) $(FAST_SUMS)/settings.synth.sum
+	@mkdir -p $(FAST_SYNTH)
+	@echo "fast synth: started"
+	@start=$$(date +%s); \
+	SYNTH_DIR=$(FAST_SYNTH) RTL_FILES="$(ECO_RTL)" SDC_FILE=$(FAST_SDC) FLOW_SETTINGS=$(FAST_SETTINGS) $(SYNTHESIZE) > $(FAST_SYNTH)/synth.log 2>&1 || { tail -30 $(FAST_SYNTH)/synth.log; exit 1; }; \
+	echo "fast synth: $$(( $$(date +%s) - start )) s" | tee $(FAST_SYNTH)/synth.time
+
+# LAYOUT
+# The grade's pins are release 1.1.1's, taken from the frozen database's final
+# DEF, whose pins the ECO kept.
+$(call fast_sums,$(FLOW)/final.def): $(FLOW)/final.odb
+$(eval $(call layout_rules,$(FAST_FLOW),$(FAST_SUMS),$(FAST_NETLIST),$(FAST_SETTINGS) $(FAST_SDC) $(FLOW)/final.def,$(FAST_ENV),fast))
+
+fast-place: $(FAST_FLOW)/place.odb
+fast-flow: $(FAST_FLOW)/final.odb $(FAST_FLOW)/final.spef
