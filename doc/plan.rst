@@ -755,3 +755,170 @@ The same power flows through 12% less area, so the drop rises.
 The flow's vectorless estimate gave release 1.1 2.53% on VDD and 2.47% on VSS, where sign-off measured 1.13% and 1.69%.
 For the first compact layout it gives 2.36% on VDD and 3.04% on VSS, the worst VSS drop in the south-west pocket, the region farthest from a VSS feed point (the first lies at 33.1, 31.1 um).
 At release 1.1's ratio that is about 2.1% at sign-off, within the 3% limit, and sign-off's figure decides.
+
+1.50 GHz grade
+--------------
+
+Release 1.3 adds a faster speed grade of the block, ``zamora_slm_fast``: revision 1.1's function at a core clock of 666 ps (1.50 GHz, 6.5% faster than 709 ps), in release 1.1.1's outline and with its pins where they are, so that the chip can take either grade without a change to its floorplan.
+The AXI4-Lite clock stays the core clock divided by two (1,332 ps).
+Every other target of the specification stays as it is, and so do the port budgets in ps, so every input and output path has 43 ps less inside the block.
+The grade synthesizes revision 1.1's patched copy again at its period and lays it out from the floorplan on, under ``build/fast``.
+Its constraints are the released ones with the period replaced in the clock and in the reset bound (``scripts/speed_grade.py``), and its settings are ``flow/fast.tcl``, read after the shared ones.
+Its limits scale the macro power for the drop to 1.50 GHz (4.3 mW for a 256x128 bank, 2.2 mW for the others).
+
+Trial
+~~~~~
+
+We synthesized revision 1.1 at 666 ps with the released synthesis settings and laid it out on release 1.1.1's floorplan, with the scan flops, clock gates, OCV derates and uncertainty of sign-off (run ``fast-trial``, runs, 1.50 GHz layout).
+Two things had to change in the floorplan, and both stay: the pins are copied from release 1.1.1's final DEF, chain ports included, in place of being placed anew, and the north banks move down into the core by whole M4 pitches, as in the compact.
+Synthesis estimated a miss of 127 ps (55 ps at 709 ps), which layout repair made up.
+The trial met 666 ps at sign-off, with +9.6 ps of setup at SS and +8.7 ps of hold at FF.
+
+The table gives the worst setup path of each class on the routed trial, timed with sign-off's SS parasitics by ``scripts/path_classes.tcl`` (within 0.7 ps of sign-off's worst slack).
+Delay runs from the launching clock pin or input port to the endpoint.
+Endpoints are counted within 60 ps, and within 25 and 50 ps of the worst (+10.3 ps).
+
+.. list-table:: Worst setup path by class, trial, SS (ps)
+   :header-rows: 1
+   :widths: 30 9 9 8 8 8 8
+
+   * - Class
+     - Slack
+     - Delay
+     - Stages
+     - < 60
+     - < +25
+     - < +50
+   * - Timer input (``tmr_slot`` to ``u_sched.tx_mask_q[2]``)
+     - +10.3
+     - 194.6
+     - 5
+     - 8
+     - 7
+     - 8
+   * - State update (``s4_base_ps`` to ``s5_ps0_word``)
+     - +14.6
+     - 493.6
+     - 23
+     - 35
+     - 11
+     - 35
+   * - Lane arithmetic (``n_id`` to ``u_dmrs.product``; multiply and accumulate)
+     - +15.1
+     - 517.3
+     - 17
+     - 524
+     - 162
+     - 524
+   * - SINR engine (``tag_valid`` to ``tail_acc``)
+     - +20.7
+     - 517.7
+     - 22
+     - 49
+     - 14
+     - 49
+   * - RE stream input (``s_re_tvalid`` to ``u_ingest.quad_index``)
+     - +39.8
+     - 199.2
+     - 9
+     - 17
+     - 0
+     - 17
+   * - Report ready (``m_rpt_tready`` to ``u_report.skid_last``)
+     - +44.4
+     - 235.9
+     - 7
+     - 65
+     - 0
+     - 65
+   * - Scheduler control (``job_pairs`` to ``job_subch_q``)
+     - +49.2
+     - 451.5
+     - 17
+     - 10
+     - 0
+     - 10
+   * - Outputs (``scan_out[8]``; report stream +185.7)
+     - +57.2
+     - 113.0
+     - 5
+     - 1
+     - 0
+     - 1
+   * - SRAM clock-to-output (peer-ID table to ``pid_rdata_q``)
+     - +113.4
+     - 197.9
+     - 3
+     - 
+     - 
+     - 
+   * - SRAM setup (``cs_wdata`` to a channel-state bank)
+     - +132.7
+     - 315.3
+     - 3
+     - 
+     - 
+     - 
+
+The SRAM paths have no logic to size, but they are far from the limit: the tree hangs the banks' clock pins on the flops' leaves, as in release 1.1, and the flops that they read and write sit beside them in the channels.
+The SCI inputs have +86 ps and the AXI4-Lite ports over +220 ps.
+Hold at FF is +8.7 ps on a scan hop into lane 3. The inputs on ``clk`` follow it closely, and went to +0.8 ps (121 ``s_re_tdata`` endpoints under 10 ps) in the second trial below.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Lane arithmetic.
+The lanes hold most of the endpoints near the worst, with 17 to 21 stages of 500 to 520 ps in their multiply, DMRS and accumulate stages.
+They sit in the band between the RE banks, which is 55% full, as in release 1.1.1.
+Synthesis at high effort (``synth_effort``) builds their sums and products anew and estimates a miss of 19 ps in place of 127 ps, with 1.2% fewer cells at the same area.
+After layout the lanes' worst path stays where it was (+14.9 ps against +15.1 ps), with 3,200 fewer cells and 2 points less SLVT, so we keep it.
+The repair's setup margin is raised from 5 to 15 ps (``setup_margin``) so that sizing and SLVT go to the lanes' near-critical endpoints.
+No RTL change is called for, since the lanes meet with 10 to 15 ps in every trial.
+
+State update and SINR engine.
+Their worst paths (22 to 23 stages) trail the lanes' by 5 to 10 ps and move with them, and the same margin serves them.
+
+Timer input.
+Port budgets count from the mean clock arrival of the registers, and the lanes' gated branches, which hold most of the flops, bring the mean up.
+The timer's capture flops (``tx_mask_q``) are clocked 44 ps before that mean at SS with the early derate, and the timer pins stand on the north edge, 95 um of wire above the scheduler in the band.
+That left +10.3 ps on ``tmr_slot``, where release 1.1.1 had 69 ps at 709 ps.
+At FF the same flops are clocked 15 ps after the mean with the late derate, so the mask inputs that they capture need hold delay.
+Hold repair puts it on the mux output at the D pin, where the slot select passes too: a 31 ps cell took ``tmr_slot`` to +5.2 ps in the third trial.
+The grade pads each ``tmr_tx_mask`` input on its own branch before repair (an HB2 cell behind its port buffer, ``hold_pad_inputs``), so that repair leaves the D pins alone.
+
+Hold of the inputs on ``clk``.
+The flow takes the inputs' reference register once for both corners, where sign-off takes one at each, so the flow read their hold at FF 9 ps better than sign-off (+10.1 ps against +0.8 ps on ``s_re_tdata[110]``).
+The grade asks those inputs for 10 ps more hold in the flow (``port_hold_margin``).
+
+SLVT, area and density.
+The trials end with 15 to 17% SLVT cells after routing, under the cap of 35% (release 1.1.1 15.6%), and synthesis gives 9.6%.
+The cells fill 38% of the free area, 55% of the band and 5 to 46% of each channel (``scripts/floorplan_regions.tcl``), as in release 1.1.1, so no region or group is needed for density.
+
+.. list-table:: Trials at 666 ps, sign-off slack (ps)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup, SS
+     - Hold, FF
+     - Limiting path
+   * - ``fast-trial``
+     - released synthesis and repair
+     - +9.6
+     - +8.7
+     - ``tmr_slot`` to ``tx_mask_q``
+   * - ``fast-try1``
+     - synthesis at high effort
+     - +15.2
+     - +0.8
+     - lane 3 multiply to accumulate; hold ``s_re_tdata[110]``
+   * - ``fast-try2``
+     - and 10 ps more hold on the inputs
+     - +5.2
+     - +8.9
+     - ``tmr_slot`` through a hold cell at D
+   * - ``fast-try3``
+     - and the mask inputs padded on their branch
+     - +9.8
+     - +8.3
+     - lane 3 multiply to accumulate
