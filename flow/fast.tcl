@@ -14,6 +14,10 @@ set pins_from build/flow/final.def
 set macros_in_core 1
 
 # REPAIR
+# The lanes' multiply and accumulate paths hold most endpoints near the worst;
+# repair keeps 15 ps in hand on them, so that sizing and SLVT reach them all.
+set setup_margin 15
+
 # The flow reads the inputs' reference register once for both corners, and
 # read their hold at FF up to 9 ps better than sign-off did in the trial.
 set port_hold_margin 10
