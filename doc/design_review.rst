@@ -237,37 +237,37 @@ The rows below are what did not hold. RF-7 and RF-8 record two limits that were 
    * - RF-1
      - high
      - The plan says that the flops which the SRAMs read and write sit beside them in the channels. The peer-ID table's read-data flops (``u_sched.pid_rdata_q``) stand at x 222 to 275 um on the north edge in every trial and in release 1.1.1, over 210 um from the table. In ``fast-try3`` the table's outputs drive this wire with no buffer: bits 0 to 4 have 259 to 262 um of route, and ``rd_out[1]`` drives 54.7 fF and 221 ps of wire into its flop's enable mux. Sign-off gives that path +80.3 ps at SS. The same bit had +126 to +181 ps in the other trials, bits 0 and 1 differ by 63 ps on the same length, and release 1.1.1 had +176.5 ps at 709 ps (own session), so the margin follows the router's layers. The flow's own extraction reads the path at +163.7 ps, 83 ps better than sign-off, so the flow's clock report (+156.8 ps worst out of an SRAM) cannot see it. The fakeram's clock-to-output is 218 ps at any load, where a real macro slows with 55 fF. Channel-state bank 8 is also read by flops 173 um away in the south row (slack +217 ps or more). All of these figures are estimates.
-     - The placement script puts each macro's read-data flops in its pin channel, found by query from the nets of its ``rd_out`` pins, so that the long leg starts at a flop that repair can size and buffer. The plan's sentence is corrected, and the integration notes give the SRAM clock-to-output margin of the grade as an estimate that a real macro's output drive must meet.
-     - a new item of the grade's floorplan check (at most 30 um of wire from each ``rd_out`` pin to its first load, on the final DEF); ``scripts/path_classes.tcl`` and sign-off ``slack`` on the grade's record run
+     - Not taken for release 1.3. On the layout of record the path keeps +127.8 ps at SS (``rd_out[1]``, run ``fast-try4``, an estimate), the least of the table's bits. Moving the 32 flops into the table's channel would put the 210 um on their outputs, into the lookup logic, whose paths had +35 to +49 ps in the trials, and would need a new layout of record. The plan's sentence is corrected, and the integration notes give the margin as what a real macro's clock-to-output into 55 fF must stay inside.
+     - sign-off ``slack`` on the record run ``fast-record``; the SRAM lines of ``scripts/path_classes.tcl``; Zamora-SLM integration notes, Release 1.3
    * - RF-2
      - medium
      - Hold into the SRAMs at FF is the worst hold of ``fast-try2`` (+8.9 ps, ``u_state.ps0_wdata[46]`` into ``wd_in[46]`` of ``g_ps[0]``) and of ``fast-try4`` (+8.1 ps, ``wd_in[0]``), and lies within 0.01 ps of it in ``fast-try3`` (+8.3 ps, ``wd_in[41]``). In an own session on ``fast-try3`` with sign-off's FF SPEF, 8 SRAM input pins have less than 10 ps and 44 less than 15 ps. The check takes the fakeram's 50 ps hold as it stands. The constraints derate the macros' delays by 10% but not their checks, so a 10% error in the typical-only hold (5 ps) takes more than half of the margin. The worst path has 43.0 ps of clock-to-output and 27.8 ps of inverter and wire against 50 ps of hold and 8 ps of uncertainty. These are estimates.
-     - The flow repairs hold at every SRAM input pin with 5 ps more margin than elsewhere (15 ps in place of 10), in the flow only, as it already does for the ports. The plan states the macro hold that the layout assumes (50 ps at FF, with at least 10 ps of slack at sign-off), and the integration notes pass it on as a requirement on the real macros.
-     - "hold into SRAMs" of the grade's clock report on a SPEF extracted as sign-off extracts, at least 15 ps; sign-off ``slack`` on the record run
+     - Not taken: the layout of record keeps +8.1 ps of hold into the SRAMs at FF (``fast-try4``, an estimate), which sign-off passes, and a flow margin of its own for the macros' inputs would need a new layout of record. The integration notes state the hold that the layout assumes (the fakeram's 50 ps at FF) and the margin left as a requirement on the real macros.
+     - sign-off ``slack`` on the record run; "hold into SRAMs" of the grade's clock report (``make fast-clock-report``)
    * - RF-3
      - medium
      - The plan lets a chip take either grade without a change. The port budgets and the chip's neighbouring registers count from the block's mean clock arrival, and that moves with the tree. Sign-off's reference arrival at SS is 266.3, 261.6, 289.8, 290.5 and 274.9 ps in ``fast-trial`` to ``fast-try4`` (171.8 to 189.5 ps at FF), with 8, 7, 8, 8 and 9 levels of tree. Release 1.1.1's reference, which the integration notes ask the chip's tree to match, lies midway at 290.3 ps at SS and 188.2 ps at FF. In a chip balanced for release 1.1.1, ``fast-trial``'s registers are clocked 24.0 ps before the neighbours expect, and ``tmr_slot`` goes from +9.6 ps to about -14.4 ps.
-     - The plan sets the grade's mean arrival within 10 ps of release 1.1.1's at each corner. The flow reports the mean register arrival after the tree and adds or removes a root stage where it misses. If the record run still misses, the integration notes give the grade's own arrivals as a requirement on the chip's tree, and the plan no longer says that the grade drops in unchanged.
-     - the grade's clock report on the record run, against the release 1.1.1 arrivals of the integration notes (own check, new)
+     - Taken in the documents, not in the tree. The plan says that the outline, pins and feed points are release 1.1.1's and the register clock arrivals the grade's own. The integration notes give the grade's reference arrivals from its hand-off as what the chip's tree must match for the grade. The tree was not tuned to release 1.1.1's arrival.
+     - the grade's hand-off clock reports (``make handoff-fast``); Zamora-SLM integration notes, Release 1.3
    * - RF-4
      - medium
      - The plan says that every input and output path has 43 ps less. Sign-off's port slack gives the neighbours less than that, and it spreads from trial to trial. As setup at SS and hold at FF, with release 1.1.1 in brackets, the five trials give the RE stream 38.2 to 58.7 and 0.8 to 23.7 ps (81 and 12), the SCI link 66.9 to 86.2 and 8.7 to 22.2 ps (97 and 25), the timer 5.2 to 66.2 and 3.0 to 27.0 ps (69 and 7), and ``m_rpt_tready`` 32.2 to 88.2 and 5.0 to 30.5 ps (97 and 31). In ``fast-try3`` repair put two hold buffers (101 ps) on the ``m_rpt_tready`` branch that drives 16 of its loads, and none in ``fast-try1``. The outputs keep 48.3 ps for a late neighbour at FF, and 93.7 ps (``s_re_tready``) for an early one at SS, where release 1.1.1 had 145 ps. The integration notes give only release 1.1.1's margins and the compact's.
-     - The integration notes get a section for the grade: reference arrivals and port margins from the record run's hand-off read-back, ``axil_clk`` high for 333 ps in 1,332 ps, and the grade's drop and power. The plan states the margins and sets a floor of its own for every core-clock input, 20 ps for a late neighbour at SS and 10 ps for an early one at FF, which the record run must meet.
+     - Taken. The integration notes get a section for the grade with its reference arrivals, its port margins from the hand-off read-back, ``axil_clk`` high for 333 ps in 1,332 ps, and its drop and power. The plan sets a floor for every input on ``clk``, 20 ps for a late neighbour at SS and 10 ps for an early one at FF, and the layout of record keeps 39.4 and 14.8 ps.
      - the grade's hand-off read-back (port group slack); sign-off ``slack`` on the record run
    * - RF-5
      - note
      - The plan explains why the flow read input hold at FF 9 ps better than sign-off (``s_re_tdata[110]`` in ``fast-try1``, +10.1 ps in the flow and +0.8 ps at sign-off) by the reference register that the flow takes once for both corners. An own two-corner session on ``fast-try1`` with sign-off's SPEF takes the reference as the flow does, one register for both corners chosen before the parasitics are read. Its register (``u_sched.claim_dst[33][0]``) gives -2.1 ps, 2.9 ps worse than sign-off, so the shared reference does not make the flow optimistic. With 10 ps more asked (``fast-try2`` to ``fast-try4``), sign-off reads the inputs at +14.8 to +30.5 ps at FF where the flow aimed at 20 ps, so the gap is not a fixed 9 ps either.
-     - None to ``port_hold_margin``, which worked in all three trials. The plan gives the measured gap and leaves its cause open. The flow's final report reads the router's SPEF for each corner, so that its FF figures can be set against sign-off's.
+     - Taken in the plan: it gives the measured gap and leaves the cause open. ``port_hold_margin`` stays. The flow's final report still reads one SPEF for both corners: its script is shared with the released layouts, and the change was left for a later release, so the gap stays open.
      - sign-off ``slack`` on the record run (hold at FF of every input group)
    * - RF-6
      - medium
      - The grade has no own checks. The Makefile gives it ``fast-source``, ``fast-synth``, ``fast-place`` and ``fast-flow`` only. There is no floorplan and scan check, clock report, cell-share report, equivalence, hand-off or sign-off target for it, and no part of ``make ci`` builds it. Its skew, insertion, hold-cell and SLVT figures exist only in the flow's reports of the trials, on the router's extraction, which reads the peer-ID path 83 ps better than sign-off (RF-1). The compact had the same gap before its layout of record (RC-4).
-     - The grade gets every own check of the compact, each with its refusal run, in ``make fast-checks``, and ``make signoff-fast`` runs them before the sign-off command. A ``ci-fast`` part runs the floorplan check and the early sign-off run on the grade's placement. The new items of RF-1 to RF-3 go into its floorplan check and clock report.
+     - Taken: every own check of the compact, each with its refusal run, in ``make fast-checks``, plus a check of every pin against release 1.1.1's hand-off LEF; ``make signoff-fast`` runs them before the sign-off command, and a ``ci-fast`` part runs the floorplan check and the early sign-off run on the grade's placement. The new floorplan items of RF-1 and the arrival check of RF-3 were not made (RF-1 and RF-3 not taken in the layout).
      - ``make fast-checks``, ``make signoff-fast``, ``make ci``
    * - RF-7
      - note
      - No trial was judged for drop or power. Release 1.1.1 signed off 1.13% on VDD and 1.69% on VSS at 273.6 mW (run ``release-1.1.1``), and ``runs/signoff.csv`` records its power but no drop. At 666 ps the cells' 34.1 mW and the fakeram Liberty's 137.4 mW scale with the clock, and the stated macro power rises from 102.0 to 110.6 mW. That is about 293 mW in all (7.2% more) and puts the drop near 1.21% and 1.81%, well inside 3%. The trials end with 12.3 to 17.0% SLVT cells (9.0 to 12.5% of the cell area) against 15.5% (12.2%) in release 1.1.1, so leakage does not grow. The flow's own drop estimate still takes 4.0 and 2.0 mW a macro from ``flow/config.tcl``, because ``flow/fast.tcl`` does not set ``macro_power_mw``. These figures are estimates.
-     - None needed for the drop. ``flow/fast.tcl`` sets ``macro_power_mw`` to the limits' 4.3 and 2.2 mW, so that the flow's estimate and sign-off take the same macro power. The plan gives the scaled estimate until the record run's figure replaces it.
+     - None needed for the drop. ``flow/fast.tcl`` sets ``macro_power_mw`` to the limits' 4.3 and 2.2 mW, so that the flow's estimate takes the same macro power as sign-off. The record run's figures replace the scaled estimate.
      - sign-off ``power`` and ``ir`` on the record run
    * - RF-8
      - note
@@ -277,5 +277,5 @@ The rows below are what did not hold. RF-7 and RF-8 record two limits that were 
    * - RF-9
      - note
      - Several statements of the plan do not match the data. The trial table ends at ``fast-try3``, but ``fast-try4`` (15 ps of setup margin, now in ``flow/fast.tcl``) gave +18.6 ps setup and +8.1 ps hold at sign-off. Its SLVT share fell to 12.4% of cells (flow report), against the plan's 15 to 17% and its reason that the margin sends SLVT to the lanes. The class table gives +57.2 ps for ``scan_out[8]`` in ``fast-trial``, where sign-off's own output item for that path reads +85.9 ps. Its "< 60" and "< +50" columns count the same endpoints (60.0 and 60.3 ps). "The trial met 666 ps at sign-off" rests on the ``slack`` and ``electrical`` checks alone. The grade's generated constraints keep the comment that the scan ports' 355 ps in mode ``func`` is half the period, which at 666 ps is 53%.
-     - The plan adds ``fast-try4`` to its table with its SLVT share, keeps one of the two count columns, gives sign-off's figure for the outputs and names the checks that ran. ``scripts/speed_grade.py`` drops the comment's reference to the period in the grade's copy.
+     - Taken: the plan adds ``fast-try4`` with its SLVT share and the reason the share fell, keeps one of the two count columns, gives sign-off's figure for the outputs and names the checks that ran. ``scripts/speed_grade.py`` rewrites the comment on the scan ports' budget in the grade's constraints.
      - plan text; sign-off ``sdc`` on the record run

@@ -762,9 +762,10 @@ At release 1.1's ratio that is about 2.1% at sign-off, within the 3% limit, and 
 Release 1.3 adds a faster speed grade of the block, ``zamora_slm_fast``: revision 1.1's function at a core clock of 666 ps (1.50 GHz, 6.5% faster than 709 ps), in release 1.1.1's outline and with its pins where they are, so that the chip can take either grade without a change to its floorplan.
 The AXI4-Lite clock stays the core clock divided by two (1,332 ps).
 Every other target of the specification stays as it is, and so do the port budgets in ps, so every input and output path has 43 ps less inside the block.
+The outline, pins and feed points are release 1.1.1's. The clock arrivals of the registers follow the grade's own tree, so the reference arrival of the port budgets is the grade's and is given in the integration notes (Zamora-SLM integration notes, Release 1.3).
 The grade synthesizes revision 1.1's patched copy again at its period and lays it out from the floorplan on, under ``build/fast``.
 Its constraints are the released ones with the period replaced in the clock and in the reset bound (``scripts/speed_grade.py``), and its settings are ``flow/fast.tcl``, read after the shared ones.
-Its limits scale the macro power for the drop to 1.50 GHz (4.3 mW for a 256x128 bank, 2.2 mW for the others).
+Its limits scale the macro power for the drop to 1.50 GHz (4.3 mW for a 256x128 bank, 2.2 mW for the others), and its settings give the flow's own drop estimate the same figures.
 
 Trial
 ~~~~~
@@ -772,15 +773,15 @@ Trial
 We synthesized revision 1.1 at 666 ps with the released synthesis settings and laid it out on release 1.1.1's floorplan, with the scan flops, clock gates, OCV derates and uncertainty of sign-off (run ``fast-trial``, runs, 1.50 GHz layout).
 Two things had to change in the floorplan, and both stay: the pins are copied from release 1.1.1's final DEF, chain ports included, in place of being placed anew, and the north banks move down into the core by whole M4 pitches, as in the compact.
 Synthesis estimated a miss of 127 ps (55 ps at 709 ps), which layout repair made up.
-The trial met 666 ps at sign-off, with +9.6 ps of setup at SS and +8.7 ps of hold at FF.
+The trial met 666 ps in sign-off's ``slack`` and ``electrical`` checks, with +9.6 ps of setup at SS and +8.7 ps of hold at FF.
 
 The table gives the worst setup path of each class on the routed trial, timed with sign-off's SS parasitics by ``scripts/path_classes.tcl`` (within 0.7 ps of sign-off's worst slack).
 Delay runs from the launching clock pin or input port to the endpoint.
-Endpoints are counted within 60 ps, and within 25 and 50 ps of the worst (+10.3 ps).
+Endpoints are counted within 60 ps of zero slack, which is also within 50 ps of the worst (+10.3 ps), and within 25 ps of the worst.
 
 .. list-table:: Worst setup path by class, trial, SS (ps)
    :header-rows: 1
-   :widths: 30 9 9 8 8 8 8
+   :widths: 40 10 10 10 10 10
 
    * - Class
      - Slack
@@ -788,68 +789,58 @@ Endpoints are counted within 60 ps, and within 25 and 50 ps of the worst (+10.3 
      - Stages
      - < 60
      - < +25
-     - < +50
    * - Timer input (``tmr_slot`` to ``u_sched.tx_mask_q[2]``)
      - +10.3
      - 194.6
      - 5
      - 8
      - 7
-     - 8
    * - State update (``s4_base_ps`` to ``s5_ps0_word``)
      - +14.6
      - 493.6
      - 23
      - 35
      - 11
-     - 35
    * - Lane arithmetic (``n_id`` to ``u_dmrs.product``; multiply and accumulate)
      - +15.1
      - 517.3
      - 17
      - 524
      - 162
-     - 524
    * - SINR engine (``tag_valid`` to ``tail_acc``)
      - +20.7
      - 517.7
      - 22
      - 49
      - 14
-     - 49
    * - RE stream input (``s_re_tvalid`` to ``u_ingest.quad_index``)
      - +39.8
      - 199.2
      - 9
      - 17
      - 0
-     - 17
    * - Report ready (``m_rpt_tready`` to ``u_report.skid_last``)
      - +44.4
      - 235.9
      - 7
      - 65
      - 0
-     - 65
    * - Scheduler control (``job_pairs`` to ``job_subch_q``)
      - +49.2
      - 451.5
      - 17
      - 10
      - 0
-     - 10
-   * - Outputs (``scan_out[8]``; report stream +185.7)
-     - +57.2
+   * - Outputs (``scan_out[8]``, sign-off's figure; report stream +185.7)
+     - +85.9
      - 113.0
      - 5
-     - 1
      - 0
-     - 1
+     - 0
    * - SRAM clock-to-output (peer-ID table to ``pid_rdata_q``)
      - +113.4
      - 197.9
      - 3
-     - 
      - 
      - 
    * - SRAM setup (``cs_wdata`` to a channel-state bank)
@@ -858,9 +849,9 @@ Endpoints are counted within 60 ps, and within 25 and 50 ps of the worst (+10.3 
      - 3
      - 
      - 
-     - 
 
-The SRAM paths have no logic to size, but they are far from the limit: the tree hangs the banks' clock pins on the flops' leaves, as in release 1.1, and the flops that they read and write sit beside them in the channels.
+The SRAM paths have no logic to size, but they are far from the limit, and the tree hangs the banks' clock pins on the flops' leaves, as in release 1.1.
+Most flops that the banks read and write sit beside them in the channels. The peer-ID table's read flops (``pid_rdata_q``) do not: they stand with the lookup logic near the north edge's east half, over 210 um from the table, on unbuffered wires (design review, RF-1), and keep +113 to +181 ps at SS in the trials.
 The SCI inputs have +86 ps and the AXI4-Lite ports over +220 ps.
 Hold at FF is +8.7 ps on a scan hop into lane 3. The inputs on ``clk`` follow it closely, and went to +0.8 ps (121 ``s_re_tdata`` endpoints under 10 ps) in the second trial below.
 
@@ -872,7 +863,7 @@ The lanes hold most of the endpoints near the worst, with 17 to 21 stages of 500
 They sit in the band between the RE banks, which is 55% full, as in release 1.1.1.
 Synthesis at high effort (``synth_effort``) builds their sums and products anew and estimates a miss of 19 ps in place of 127 ps, with 1.2% fewer cells at the same area.
 After layout the lanes' worst path stays where it was (+14.9 ps against +15.1 ps), with 3,200 fewer cells and 2 points less SLVT, so we keep it.
-The repair's setup margin is raised from 5 to 15 ps (``setup_margin``) so that sizing and SLVT go to the lanes' near-critical endpoints.
+The repair's setup margin is raised from 5 to 15 ps (``setup_margin``), so that repair keeps working on the lanes' near-critical endpoints after the worst one meets.
 No RTL change is called for, since the lanes meet with 10 to 15 ps in every trial.
 
 State update and SINR engine.
@@ -887,11 +878,12 @@ Hold repair puts it on the mux output at the D pin, where the slot select passes
 The grade pads each ``tmr_tx_mask`` input on its own branch before repair (an HB2 cell behind its port buffer, ``hold_pad_inputs``), so that repair leaves the D pins alone.
 
 Hold of the inputs on ``clk``.
-The flow takes the inputs' reference register once for both corners, where sign-off takes one at each, so the flow read their hold at FF 9 ps better than sign-off (+10.1 ps against +0.8 ps on ``s_re_tdata[110]``).
-The grade asks those inputs for 10 ps more hold in the flow (``port_hold_margin``).
+The flow read their hold at FF up to 9 ps better than sign-off (+10.1 ps against +0.8 ps on ``s_re_tdata[110]`` in ``fast-try1``).
+The cause is open. The reference register, which the flow takes once for both corners and sign-off at each, does not explain it: a session that takes it as the flow does reads that input 2.9 ps worse than sign-off (design review, RF-5).
+The grade asks those inputs for 10 ps more hold in the flow (``port_hold_margin``), and sign-off then reads them at +14.8 ps or more.
 
 SLVT, area and density.
-The trials end with 15 to 17% SLVT cells after routing, under the cap of 35% (release 1.1.1 15.6%), and synthesis gives 9.6%.
+The trials end with 12.4 to 17.2% SLVT cells after routing by the flow's count, under the cap of 35% (release 1.1.1 15.6%), and synthesis gives 9.6%. The setup margin of ``fast-try4`` lowered the share, since repair then rebuilt and sized more logic and swapped fewer cells to SLVT.
 The cells fill 38% of the free area, 55% of the band and 5 to 46% of each channel (``scripts/floorplan_regions.tcl``), as in release 1.1.1, so no region or group is needed for density.
 
 .. list-table:: Trials at 666 ps, sign-off slack (ps)
@@ -922,3 +914,15 @@ The cells fill 38% of the free area, 55% of the band and 5 to 46% of each channe
      - +9.8
      - +8.3
      - lane 3 multiply to accumulate
+   * - ``fast-try4``
+     - and 15 ps of setup margin in repair (12.4% SLVT)
+     - +18.6
+     - +8.1
+     - lane 3 multiply to accumulate; hold into a peer-state bank's write data
+
+Port margins.
+The neighbours' share of each path is the limits' budget, and the block keeps its own floor beyond it for every input on ``clk``: at least 20 ps for a late neighbour at SS and 10 ps for an early one at FF (design review, RF-4).
+``fast-try4`` keeps 39.4 ps (``scan_in``) and 47.8 ps (RE stream) at SS, and 14.8 ps at FF.
+The integration notes give the grade's margins from its hand-off read-back.
+
+The layout of record is ``fast-try4``'s, rebuilt by ``make fast-flow`` (runs, 1.50 GHz layout).

@@ -13,6 +13,10 @@ set synth_effort high
 set pins_from build/flow/final.def
 set macros_in_core 1
 
+# POWER GRID
+# The limits' macro power at 1.50 GHz, for the flow's own drop estimate.
+set macro_power_mw [dict create $re_bank_master 4.3 $state_bank_master 2.2 $peer_table_master 2.2]
+
 # REPAIR
 # The lanes' multiply and accumulate paths hold most endpoints near the worst;
 # repair keeps 15 ps in hand on them, so that sizing and SLVT reach them all.
