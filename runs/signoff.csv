@@ -44,3 +44,18 @@ zamora_slm_eco,setup_slack_ns,0.014499
 zamora_slm_eco,synth_cells,79259
 zamora_slm_eco,timed_endpoints,81930
 zamora_slm_eco,wire_length_um,731846
+zamora_slm_fast,bench_cycles,51694
+zamora_slm_fast,bench_report_latency_cycles,21241
+zamora_slm_fast,cell_area_um2,14087.2
+zamora_slm_fast,core_area_um2,74956.5
+zamora_slm_fast,die_area_um2,76168.3
+zamora_slm_fast,excepted_endpoints,8
+zamora_slm_fast,exceptions,7
+zamora_slm_fast,hold_slack_ns,0.008069
+zamora_slm_fast,max_delays_ns,0.666
+zamora_slm_fast,period_ns,0.666
+zamora_slm_fast,power_mw,293.634
+zamora_slm_fast,setup_slack_ns,0.018629
+zamora_slm_fast,synth_cells,78286
+zamora_slm_fast,timed_endpoints,81930
+zamora_slm_fast,wire_length_um,734752
