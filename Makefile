@@ -255,16 +255,32 @@ floorplan_check = $(strip FLOORPLAN_DEF=$(1) $(2) $(OPENROAD) -exit -no_init -no
 check-floorplan: $(FLOW)/place.odb
 	$(call floorplan_check,$(FLOW)/place.def)
 
-# The check must refuse a placement with a macro turned upside down and no
-# placement blockage over the keep-out: this copy has both, and the target
-# fails if the check passes it.
+# The check must refuse a placement with no placement blockage over the
+# keep-out and a macro turned upside down (N and FS, FN and S swapped). This
+# copy has both, and the target fails unless the check ends with its verdict
+# and fails on these two and nothing else.
+floorplan_bad = $(FLOW)/check
 check-floorplan-bad: $(FLOW)/place.odb
-	@mkdir -p $(FLOW)/check
-	@awk '/^ *- PLACEMENT RECT/ { next } !done && /fakeram_256x128 \+ (FIXED|FIRM|PLACED)/ { sub(/\) [A-Z]+ ;/, ") S ;"); done = 1 } { print }' \
-	  $(FLOW)/place.def > $(FLOW)/check/broken.def
-	@if $(call floorplan_check,$(FLOW)/check/broken.def) > $(FLOW)/check/broken.log 2>&1; then \
-	  echo "check-floorplan-bad: the check passed a broken DEF"; exit 1; \
-	else grep FAIL $(FLOW)/check/broken.log; echo "check-floorplan-bad: the broken DEF was refused"; fi
+	@mkdir -p $(floorplan_bad)
+	@awk -v flipped=$(floorplan_bad)/flipped.txt ' \
+	  /^ *- PLACEMENT RECT/ { removed = 1; next } \
+	  !flip && /fakeram_256x128 \+ (FIXED|FIRM|PLACED) \( -?[0-9]+ -?[0-9]+ \) (N|S|FN|FS) ;/ { \
+	    split("N FS FS N S FN FN S", mirror, " "); \
+	    for (i = 1; i < 8; i += 2) if ($$10 == mirror[i]) { $$10 = mirror[i + 1]; break } \
+	    print $$2 > flipped; flip = 1 } \
+	  { print } \
+	  END { exit !(removed && flip) }' $(FLOW)/place.def > $(floorplan_bad)/broken.def || \
+	  { echo "check-floorplan-bad: no blockage to remove or macro to turn in $(FLOW)/place.def"; exit 1; }
+	@if $(call floorplan_check,$(floorplan_bad)/broken.def) > $(floorplan_bad)/broken.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a broken DEF"; exit 1; fi
+	@macro=$$(tr -d '\\' < $(floorplan_bad)/flipped.txt); tr -d '\\' < $(floorplan_bad)/broken.log > $(floorplan_bad)/failures.log; \
+	verdict=$$(sed -n -E 's/^check_floorplan: ([0-9]+) failures in .*/\1/p' $(floorplan_bad)/failures.log); \
+	[ -n "$$verdict" ] || { tail -5 $(floorplan_bad)/failures.log; echo "check-floorplan-bad: the check ended without its verdict"; exit 1; }; \
+	grep -q '^FAIL: no placement blockage covers the keep-out ' $(floorplan_bad)/failures.log && \
+	grep -q -F "FAIL: $$macro in the " $(floorplan_bad)/failures.log && \
+	[ $$verdict -eq 2 ] && [ $$(grep -c '^FAIL' $(floorplan_bad)/failures.log) -eq 2 ] || \
+	  { grep '^FAIL' $(floorplan_bad)/failures.log; echo "check-floorplan-bad: the check did not fail on exactly the keep-out blockage and $$macro ($$verdict failures)"; exit 1; }; \
+	grep '^FAIL' $(floorplan_bad)/failures.log; echo "check-floorplan-bad: the missing blockage and the turned macro were refused, and nothing else"
 
 # PICTURE
 # The picture in runs/ is of release 1.1's layout, the ECO's database.

@@ -160,7 +160,11 @@ check macros {
     set orient [$inst getOrient]
     set row [expr {([$bounds yMin] + [$bounds yMax]) / 2 < round($middle_y * 1000) ? "south" : "north"}]
     set allowed [expr {$row eq "south" ? {R0 MY} : {MX R180}}]
-    if {$orient ni $allowed} { fail "[$inst getName] in the $row row is $orient, which turns its clock pins away from the band" ; continue }
+    if {$orient ni $allowed} { fail "[$inst getName] in the $row row is $orient, which turns its clock pins away from the band" }
+
+    # A macro turned the wrong way keeps its pin edge, and its channel and
+    # partner are judged by that edge, so that the one fault is reported once.
+    if {![dict exists $pin_side $orient]} continue
     lappend edges [list $inst $row [dict get $pin_side $orient] $bounds]
   }
   set pairs 0
