@@ -157,14 +157,20 @@ $(CHECKS)/models/cells.v: $(call sums,scripts/cell_models.tcl flow/config.tcl)
 	@CELL_MODELS=$@ yosys -q -l $(CHECKS)/models/cells.log -c scripts/cell_models.tcl > /dev/null || { tail -20 $(CHECKS)/models/cells.log; exit 1; }
 
 # Status 1: the chains do not trace from port to port; 2: the shift failed.
+# The exits of the trace and of the simulator are left in trace_exit and
+# simulator_exit. The shift takes seconds, so a simulator still running after
+# SCAN_TIMEOUT is stopped and the shift fails.
 # $(1) netlist, $(2) folder
+SCAN_TIMEOUT = 600
 define scan_run
-mkdir -p $(2); status=0; start=$$(date +%s); \
-$(CHECK_PYTHON) scripts/scan_chains.py $(1) $(2)/chains.txt > $(2)/chains.log 2>&1 || status=1; \
+mkdir -p $(2); rm -f $(2)/chains.txt $(2)/sim.log; status=0; trace_exit=0; simulator_exit=; start=$$(date +%s); \
+$(CHECK_PYTHON) scripts/scan_chains.py $(1) $(2)/chains.txt > $(2)/chains.log 2>&1 || { trace_exit=$$?; status=1; }; \
 grep -E "FAIL|scan flops" $(2)/chains.log; \
 if [ -s $(2)/chains.txt ]; then \
-  $(SIMULATE) $(addprefix -v ,$(scan_models)) $(1) tb/zslm_scan_tb.sv --top zslm_scan_tb \
-    +chains=$(2)/chains.txt > $(2)/sim.log 2>&1 && grep -q "^SCAN PASS" $(2)/sim.log || status=$$((status + 2)); \
+  timeout -k 30 $(SCAN_TIMEOUT) $(SIMULATE) $(addprefix -v ,$(scan_models)) $(1) tb/zslm_scan_tb.sv --top zslm_scan_tb \
+    +chains=$(2)/chains.txt > $(2)/sim.log 2>&1; simulator_exit=$$?; \
+  [ $$simulator_exit -eq 0 ] && grep -q "^SCAN PASS" $(2)/sim.log || status=$$((status + 2)); \
+  [ $$simulator_exit -ne 124 ] || echo "scan: the simulation was stopped after $(SCAN_TIMEOUT) s"; \
   grep -E "^SCAN|ERROR|error" $(2)/sim.log | grep -v "marker and" | head -20; \
 else status=$$((status + 2)); fi; \
 echo "scan: $$(( $$(date +%s) - start )) s"
@@ -175,21 +181,39 @@ scan-sim: $(CHECKS)/models/cells.v
 	@$(call scan_run,$(FINAL_NETLIST),$(CHECKS)/scan); \
 	if [ $$status -ne 0 ]; then echo "scan-sim: FAILED, see $(CHECKS)/scan"; exit 1; fi; echo "scan-sim: passed"
 
-# The copy has the scan inputs of two flops on chains 3 and 4 swapped.
+# The copy has the scan inputs of two flops on chains 3 and 4 swapped. A crash,
+# a stop or a missing log is no refusal: the trace must end with its summary,
+# and the simulation with its fault count, each having found exactly the named
+# chains broken and shifted every other.
 # $(1) netlist, $(2) folder, $(3) the chains that the shift must fail, and no other
 define scan_bad_recipe
+	@test -n "$(strip $(3))" || { echo "$@: no chains named that the shift must fail"; exit 1; }
 	@test -f $(1) || { echo "$@: no $(1); the flow has not finished"; exit 1; }
 	@mkdir -p $(2)
 	@$(CHECK_PYTHON) scripts/scan_break.py $(1) $(2)/final.v
 	@$(call scan_run,$(2)/final.v,$(2)); \
-	if [ $$((status & 2)) -eq 0 ]; then echo "$@: the shift passed the broken netlist"; exit 1; fi; \
-	$(if $(3),failed=$$(grep -E '^SCAN chain [0-9]+: ' $(2)/sim.log | grep -v ' out after exactly ' | sed -E 's/^SCAN chain ([0-9]+):.*/\1/' | sort -nu | xargs); \
-	[ "$$failed" = "$(strip $(3))" ] || { echo "$@: the shift failed on chains '$$failed'$(comma) not on $(strip $(3)) alone"; exit 1; }; )\
-	echo "$@: the broken netlist was refused (status $$status)"
+	if [ $$status -eq 0 ]; then echo "$@: the shift passed the broken netlist"; exit 1; fi; \
+	grep -q '^scan_chains: [0-9]* scan flops, ' $(2)/chains.log || \
+	  { tail -5 $(2)/chains.log; echo "$@: the chain trace ended without its summary (exit $$trace_exit)"; exit 1; }; \
+	broken=$$(sed -n -E 's/^scan_chains: chain ([0-9]+): .*, BROKEN .*/\1/p' $(2)/chains.log | sort -n | xargs); \
+	[ "$$broken" = "$(strip $(3))" ] || { echo "$@: the trace found chains '$$broken' broken$(comma) not $(strip $(3)) alone"; exit 1; }; \
+	[ "$$simulator_exit" != 124 ] || { echo "$@: the simulation was stopped after $(SCAN_TIMEOUT) s"; exit 1; }; \
+	test -s $(2)/sim.log || { echo "$@: the simulation left no log (exit $$simulator_exit)"; exit 1; }; \
+	faults=$$(sed -n -E 's/^ERROR: .*: SCAN FAIL: ([0-9]+) faults$$/\1/p' $(2)/sim.log); \
+	[ "$$simulator_exit" = 1 ] && [ -n "$$faults" ] || \
+	  { tail -5 $(2)/sim.log; echo "$@: the simulation ended without its verdict (exit $$simulator_exit)"; exit 1; }; \
+	chains=$$(awk '$$1 == "chain" { print $$2 }' $(2)/chains.txt | sort -n | xargs); \
+	shifted=$$(sed -n -E 's/^SCAN chain ([0-9]+): .* out after exactly .*/\1/p' $(2)/sim.log | sort -n | xargs); \
+	failed=$$(grep -E '^SCAN chain [0-9]+: ' $(2)/sim.log | grep -v ' out after exactly ' | sed -E 's/^SCAN chain ([0-9]+):.*/\1/' | sort -nu | xargs); \
+	lines=$$(grep -E '^SCAN chain [0-9]+: ' $(2)/sim.log | grep -c -v ' out after exactly '); \
+	others=$$(for chain in $$chains; do case " $(strip $(3)) " in *" $$chain "*) ;; *) echo $$chain;; esac; done | xargs); \
+	[ "$$failed" = "$(strip $(3))" ] && [ "$$shifted" = "$$others" ] && [ "$$lines" = "$$faults" ] || \
+	  { echo "$@: the shift failed on chains '$$failed' and shifted '$$shifted' with $$faults faults in $$lines lines$(comma) not on $(strip $(3)) alone"; exit 1; }; \
+	echo "$@: the broken netlist was refused on chains $(strip $(3)) ($$faults faults)"
 endef
 
 scan-sim-bad: $(CHECKS)/models/cells.v
-	$(call scan_bad_recipe,$(FINAL_NETLIST),$(CHECKS)/scan_bad)
+	$(call scan_bad_recipe,$(FINAL_NETLIST),$(CHECKS)/scan_bad,3 4)
 
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
