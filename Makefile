@@ -246,7 +246,7 @@ define check_lef_bad_recipe
 endef
 
 check-lef-bad:
-	$(call check_lef_bad_recipe,$(HANDOFF),$(BUILD)/handoff_check/bad,handoff)
+	$(call check_lef_bad_recipe,$(HANDOFF),$(HANDOFF_CHECK)/lef_bad,handoff)
 
 # FLOORPLAN CHECK
 # $(1) DEF, $(2) variables that the check is given

@@ -102,44 +102,44 @@ handoff-sdc:
 # untimed endpoints.
 handoff-sdc-bad:
 	@test -f $(HANDOFF_CHECK)/signoff_func_slow.endpoints || { echo "handoff-sdc-bad: no $(HANDOFF_CHECK)/signoff_func_slow.endpoints; run make handoff-sdc first"; exit 1; }
-	@rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad/late $(HANDOFF_CHECK)/bad/sourcing $(HANDOFF_CHECK)/bad/shift_1.0/constraints
+	@rm -rf $(HANDOFF_CHECK)/sdc_bad && mkdir -p $(HANDOFF_CHECK)/sdc_bad/late $(HANDOFF_CHECK)/sdc_bad/sourcing $(HANDOFF_CHECK)/sdc_bad/shift_1.0/constraints
 	@sdc=$$(ls $(HANDOFF)/$(DESIGN)_func_slow.sdc $(HANDOFF)/$(DESIGN)_func.sdc 2>/dev/null | head -1); \
 	test -n "$$sdc" || { echo "handoff-sdc-bad: no functional hand-off SDC in $(HANDOFF)"; exit 1; }; \
 	awk '/^set [a-z_]+_(late|early) [-0-9.]+$$/ { $$3 += 50; changed = 1 } \
 	  /-reference_pin \[get_pins/ { gsub(/-reference_pin \[get_pins \{[^}]*\}\]/, "-reference_pin [get_ports clk]"); changed = 1 } \
-	  { print } END { exit !changed }' $$sdc > $(HANDOFF_CHECK)/bad/late/$$(basename $$sdc) || \
+	  { print } END { exit !changed }' $$sdc > $(HANDOFF_CHECK)/sdc_bad/late/$$(basename $$sdc) || \
 	  { echo "handoff-sdc-bad: no clock reference to move in $$sdc"; exit 1; }; \
-	awk 'NR == 2 { print "source /opt/signoff/sdc.tcl" } { print }' $$sdc > $(HANDOFF_CHECK)/bad/sourcing/$$(basename $$sdc); \
-	cp $(HANDOFF_CHECK)/signoff_func_slow.txt $(HANDOFF_CHECK)/signoff_func_slow.endpoints $(HANDOFF_CHECK)/bad/late/; \
-	cp $(HANDOFF_CHECK)/signoff_func_slow.* $(HANDOFF_CHECK)/handoff_func_slow.* $(HANDOFF_CHECK)/bad/sourcing/; \
-	cp constraints/shift.sdc $(HANDOFF_CHECK)/bad/shift_1.0/constraints/; \
-	patch -s -p1 -d $(HANDOFF_CHECK)/bad/shift_1.0 < tests/faults/shift_port_constants.patch || \
+	awk 'NR == 2 { print "source /opt/signoff/sdc.tcl" } { print }' $$sdc > $(HANDOFF_CHECK)/sdc_bad/sourcing/$$(basename $$sdc); \
+	cp $(HANDOFF_CHECK)/signoff_func_slow.txt $(HANDOFF_CHECK)/signoff_func_slow.endpoints $(HANDOFF_CHECK)/sdc_bad/late/; \
+	cp $(HANDOFF_CHECK)/signoff_func_slow.* $(HANDOFF_CHECK)/handoff_func_slow.* $(HANDOFF_CHECK)/sdc_bad/sourcing/; \
+	cp constraints/shift.sdc $(HANDOFF_CHECK)/sdc_bad/shift_1.0/constraints/; \
+	patch -s -p1 -d $(HANDOFF_CHECK)/sdc_bad/shift_1.0 < tests/faults/shift_port_constants.patch || \
 	  { echo "handoff-sdc-bad: tests/faults/shift_port_constants.patch does not apply to constraints/shift.sdc"; exit 1; }; \
-	tclsh scripts/handoff_sdc.tcl shift $(HANDOFF_CHECK)/bad/shift_1.0/constraints/shift.sdc $(HANDOFF_CHECK) $(HANDOFF_CHECK)/bad/shift_1.0 > $(HANDOFF_CHECK)/bad/shift_1.0/write.log || \
-	  { cat $(HANDOFF_CHECK)/bad/shift_1.0/write.log; echo "handoff-sdc-bad: no hand-off SDC from the release 1.0 shift constraints"; exit 1; }; \
-	cp $(HANDOFF_CHECK)/signoff_shift_*.txt $(HANDOFF_CHECK)/signoff_shift_*.endpoints $(HANDOFF_CHECK)/bad/shift_1.0/; \
+	tclsh scripts/handoff_sdc.tcl shift $(HANDOFF_CHECK)/sdc_bad/shift_1.0/constraints/shift.sdc $(HANDOFF_CHECK) $(HANDOFF_CHECK)/sdc_bad/shift_1.0 > $(HANDOFF_CHECK)/sdc_bad/shift_1.0/write.log || \
+	  { cat $(HANDOFF_CHECK)/sdc_bad/shift_1.0/write.log; echo "handoff-sdc-bad: no hand-off SDC from the release 1.0 shift constraints"; exit 1; }; \
+	cp $(HANDOFF_CHECK)/signoff_shift_*.txt $(HANDOFF_CHECK)/signoff_shift_*.endpoints $(HANDOFF_CHECK)/sdc_bad/shift_1.0/; \
 	pids=""; \
-	PORT_CORNER=slow PORT_SDC=$(HANDOFF_CHECK)/bad/late/$$(basename $$sdc) PORT_NETLIST=$(HANDOFF)/$(DESIGN).v \
-	  PORT_SPEF=$(HANDOFF)/$(DESIGN).spef PORT_SLACKS=$(HANDOFF_CHECK)/bad/late/handoff_func_slow.txt \
-	  PORT_SUMMARY=$(HANDOFF_CHECK)/bad/late/handoff_func_slow.endpoints PORT_THREADS=4 \
-	  $(REPORT_SESSION) -threads 4 scripts/port_slacks.tcl > $(HANDOFF_CHECK)/bad/late/session.log 2>&1 & pids="$$pids $$!"; \
+	PORT_CORNER=slow PORT_SDC=$(HANDOFF_CHECK)/sdc_bad/late/$$(basename $$sdc) PORT_NETLIST=$(HANDOFF)/$(DESIGN).v \
+	  PORT_SPEF=$(HANDOFF)/$(DESIGN).spef PORT_SLACKS=$(HANDOFF_CHECK)/sdc_bad/late/handoff_func_slow.txt \
+	  PORT_SUMMARY=$(HANDOFF_CHECK)/sdc_bad/late/handoff_func_slow.endpoints PORT_THREADS=2 \
+	  $(REPORT_SESSION) -threads 2 scripts/port_slacks.tcl > $(HANDOFF_CHECK)/sdc_bad/late/session.log 2>&1 & pids="$$pids $$!"; \
 	for corner in slow fast; do \
-	  PORT_CORNER=$$corner PORT_SDC=$$(ls $(HANDOFF_CHECK)/bad/shift_1.0/$(DESIGN)_shift_$$corner.sdc $(HANDOFF_CHECK)/bad/shift_1.0/$(DESIGN)_shift.sdc 2>/dev/null | head -1) \
+	  PORT_CORNER=$$corner PORT_SDC=$$(ls $(HANDOFF_CHECK)/sdc_bad/shift_1.0/$(DESIGN)_shift_$$corner.sdc $(HANDOFF_CHECK)/sdc_bad/shift_1.0/$(DESIGN)_shift.sdc 2>/dev/null | head -1) \
 	    PORT_NETLIST=$(HANDOFF)/$(DESIGN).v PORT_SPEF=$(HANDOFF)/$(DESIGN).spef \
-	    PORT_SLACKS=$(HANDOFF_CHECK)/bad/shift_1.0/handoff_shift_$$corner.txt \
-	    PORT_SUMMARY=$(HANDOFF_CHECK)/bad/shift_1.0/handoff_shift_$$corner.endpoints PORT_THREADS=4 \
-	    $(REPORT_SESSION) -threads 4 scripts/port_slacks.tcl > $(HANDOFF_CHECK)/bad/shift_1.0/session_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    PORT_SLACKS=$(HANDOFF_CHECK)/sdc_bad/shift_1.0/handoff_shift_$$corner.txt \
+	    PORT_SUMMARY=$(HANDOFF_CHECK)/sdc_bad/shift_1.0/handoff_shift_$$corner.endpoints PORT_THREADS=2 \
+	    $(REPORT_SESSION) -threads 2 scripts/port_slacks.tcl > $(HANDOFF_CHECK)/sdc_bad/shift_1.0/session_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	for pid in $$pids; do wait $$pid || { tail -5 $(HANDOFF_CHECK)/bad/*/session*.log; echo "handoff-sdc-bad: a timing session on a bad SDC failed"; exit 1; }; done; \
+	for pid in $$pids; do wait $$pid || { tail -n 5 $(HANDOFF_CHECK)/sdc_bad/*/session*.log; echo "handoff-sdc-bad: a timing session on a bad SDC failed"; exit 1; }; done; \
 	status=0; \
 	for case in late:func:slow sourcing:func:slow "shift_1.0:shift:slow fast"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; \
-	  if tclsh scripts/handoff_compare.tcl $(HANDOFF_CHECK)/bad/$$name $(HANDOFF_CHECK)/bad/$$name $(SLACK_TOLERANCE) $${rest%%:*} "$${rest#*:}" $(SIGNOFF_TIMING) > $(HANDOFF_CHECK)/bad/$$name/compare.txt; then \
+	  if tclsh scripts/handoff_compare.tcl $(HANDOFF_CHECK)/sdc_bad/$$name $(HANDOFF_CHECK)/sdc_bad/$$name $(SLACK_TOLERANCE) $${rest%%:*} "$${rest#*:}" $(SIGNOFF_TIMING) > $(HANDOFF_CHECK)/sdc_bad/$$name/compare.txt; then \
 	    echo "handoff-sdc-bad: the check passed the $$name SDC"; status=1; \
-	  else grep -m 3 '^FAIL' $(HANDOFF_CHECK)/bad/$$name/compare.txt; fi; \
+	  else grep -m 3 '^FAIL' $(HANDOFF_CHECK)/sdc_bad/$$name/compare.txt; fi; \
 	done; \
-	grep -q '^FAIL: .*slack' $(HANDOFF_CHECK)/bad/late/compare.txt || { echo "handoff-sdc-bad: the late SDC failed, but not on slack"; status=1; }; \
-	grep -q '^FAIL: .*sources a file' $(HANDOFF_CHECK)/bad/sourcing/compare.txt || { echo "handoff-sdc-bad: the sourcing SDC failed, but not on its source line"; status=1; }; \
-	grep -q '^FAIL: shift .* endpoints are untimed' $(HANDOFF_CHECK)/bad/shift_1.0/compare.txt || { echo "handoff-sdc-bad: the release 1.0 shift SDC failed, but not on untimed endpoints"; status=1; }; \
-	grep -E '^(shift|FAIL: shift .* untimed)' $(HANDOFF_CHECK)/bad/shift_1.0/compare.txt; \
+	grep -q '^FAIL: .*slack' $(HANDOFF_CHECK)/sdc_bad/late/compare.txt || { echo "handoff-sdc-bad: the late SDC failed, but not on slack"; status=1; }; \
+	grep -q '^FAIL: .*sources a file' $(HANDOFF_CHECK)/sdc_bad/sourcing/compare.txt || { echo "handoff-sdc-bad: the sourcing SDC failed, but not on its source line"; status=1; }; \
+	grep -q '^FAIL: shift .* endpoints are untimed' $(HANDOFF_CHECK)/sdc_bad/shift_1.0/compare.txt || { echo "handoff-sdc-bad: the release 1.0 shift SDC failed, but not on untimed endpoints"; status=1; }; \
+	grep -E '^(shift|FAIL: shift .* untimed)' $(HANDOFF_CHECK)/sdc_bad/shift_1.0/compare.txt; \
 	test $$status -eq 0 && echo "handoff-sdc-bad: the late, the sourcing and the release 1.0 shift SDCs were refused"
