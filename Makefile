@@ -193,14 +193,20 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 # judged it again remade the ECO's database during a release run (its SPEF and
 # GDS then differed in their dates, and the closing check refused them). The
 # read-back compares with the figures of the same database's sign-off run.
+# The database's sums go into the hand-off folder last, as database.md5, once
+# they are found unchanged. That file is the target of each hand-off's rule, so
+# that a hand-off is redone when its database or a file that it reads changes,
+# and a target that reads a hand-off names it and waits for a complete one.
 # $(1) database folder, $(2) views folder, $(3) clock report folder,
 # $(4) hand-off folder, $(5) read-back folder, $(6) sign-off figures,
 # $(7) variables that every session is given.
 handoff_database = $(addprefix $(1)/final.,odb def v spef gds)
+handoff_inputs = $(common) flow/config.tcl flow/views.tcl constraints/shift.sdc scripts/handoff_sdc.sh scripts/handoff_sdc.tcl \
+  scripts/port_slacks.tcl scripts/handoff_compare.tcl scripts/clock_report.tcl scripts/check_lef.tcl
 define handoff_recipe
 	@for file in $(call handoff_database,$(1)); do test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
-	@rm -rf $(4) && mkdir -p $(4) $(2) $(3) $(1)/logs
-	@md5sum $(call handoff_database,$(1)) > $(4)/database.md5
+	@rm -rf $(4) && mkdir -p $(4) $(5) $(2) $(3) $(1)/logs
+	@md5sum $(call handoff_database,$(1)) > $(5)/database.md5
 	@for corner in slow fast; do \
 	  $(7) FLOW_BUILD=$(1) VIEW_CORNER=$$corner VIEW_DIR=$(2) $(LAYOUT) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || \
 	    { tail -20 $(1)/logs/views_$$corner.log; echo "handoff: the views at $$corner failed"; exit 1; }; \
@@ -216,37 +222,44 @@ define handoff_recipe
 	cp $(3)/clock_slow.txt $(4)/$(DESIGN)_clock_slow.txt
 	cp $(3)/clock_fast.txt $(4)/$(DESIGN)_clock_fast.txt
 	$(strip $(7) tclsh scripts/check_lef.tcl $(4)/$(DESIGN).lef)
-	@md5sum --check --quiet $(4)/database.md5 || { echo "handoff: the routed database changed during the hand-off"; exit 1; }
+	@md5sum --check --quiet $(5)/database.md5 || { echo "handoff: the routed database changed during the hand-off"; exit 1; }
+	@cp $(5)/database.md5 $(4)/database.md5
 	@ls $(4)
 endef
 
-HANDOFF = $(BUILD)/handoff
+# Each hand-off's rule names its folders in full, since the sub-make in
+# signoff-1.0.1 sets HANDOFF and HANDOFF_CHECK to release 1.0.1's.
+HANDOFF_ECO = $(BUILD)/handoff
 HANDOFF_1_0_1 = $(BUILD)/handoff_1.0.1
-handoff: eco
-	$(call handoff_recipe,$(ECO_FLOW),$(ECO)/views,$(ECO_REPORTS),$(HANDOFF),$(HANDOFF_CHECK),runs/signoff_timing_eco.csv)
+READBACK = $(BUILD)/handoff_check
+HANDOFF = $(HANDOFF_ECO)
 
-handoff-1.0.1:
-	$(call handoff_recipe,$(FLOW),$(VIEWS),$(REPORTS),$(HANDOFF_1_0_1),$(HANDOFF_CHECK)_1.0.1,runs/signoff_timing.csv)
+handoff: $(HANDOFF_ECO)/database.md5
+$(HANDOFF_ECO)/database.md5: $(call eco_sums,$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.spef $(handoff_inputs) runs/signoff_timing_eco.csv)
+	$(call handoff_recipe,$(ECO_FLOW),$(ECO)/views,$(ECO_REPORTS),$(HANDOFF_ECO),$(READBACK),runs/signoff_timing_eco.csv)
+
+handoff-1.0.1: $(HANDOFF_1_0_1)/database.md5
+$(HANDOFF_1_0_1)/database.md5: $(call sums,$(FLOW)/final.odb $(FLOW)/final.spef $(handoff_inputs) runs/signoff_timing.csv)
+	$(call handoff_recipe,$(FLOW),$(VIEWS),$(REPORTS),$(HANDOFF_1_0_1),$(READBACK)_1.0.1,runs/signoff_timing.csv)
 
 # The LEF check must refuse an abstract whose outline grew by a site and whose
 # clk pin left the west edge: this copy has both, and the target fails if the
 # check passes it or fails it on anything else.
-# $(1) hand-off folder, $(2) folder of the copy, $(3) target that makes the
-# hand-off, $(4) variables that the check is given
+# $(1) hand-off folder, $(2) folder of the copy, $(3) variables that the check is given
 define check_lef_bad_recipe
-	@test -f $(1)/$(DESIGN).lef || { echo "$@: no $(1)/$(DESIGN).lef; run make $(3) first"; exit 1; }
+	@test -f $(1)/database.md5 || { echo "$@: no complete hand-off in $(1)"; exit 1; }
 	@mkdir -p $(2)
 	@awk '/^ *SIZE / { $$2 += 0.054 } /PIN clk$$/ { pin = 1 } pin && /^ *RECT / { $$2 += 20; $$4 += 20; pin = 0 } { print }' \
 	  $(1)/$(DESIGN).lef > $(2)/moved.lef
-	@if $(4) tclsh scripts/check_lef.tcl $(2)/moved.lef > $(2)/lef.log; then \
+	@if $(3) tclsh scripts/check_lef.tcl $(2)/moved.lef > $(2)/lef.log; then \
 	  echo "$@: the check passed a LEF with a moved outline and pin"; exit 1; fi
 	@grep -q '^FAIL: outline' $(2)/lef.log && grep -q '^FAIL: pin clk' $(2)/lef.log || \
 	  { cat $(2)/lef.log; echo "$@: the check failed, but not on the outline and the clk pin"; exit 1; }
 	@grep '^FAIL' $(2)/lef.log; echo "$@: the moved outline and pin were refused"
 endef
 
-check-lef-bad:
-	$(call check_lef_bad_recipe,$(HANDOFF),$(HANDOFF_CHECK)/lef_bad,handoff)
+check-lef-bad: $(HANDOFF)/database.md5
+	$(call check_lef_bad_recipe,$(HANDOFF),$(HANDOFF_CHECK)/lef_bad)
 
 # FLOORPLAN CHECK
 # $(1) DEF, $(2) variables that the check is given
@@ -340,7 +353,7 @@ signoff: flow eco eco-checks picture
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-1.0.1: flow clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad latency latency-bad equivalence equivalence-bad handoff-1.0.1
-	@$(MAKE) --no-print-directory HANDOFF=$(HANDOFF_1_0_1) HANDOFF_CHECK=$(HANDOFF_CHECK)_1.0.1 SIGNOFF_TIMING=runs/signoff_timing.csv handoff-sdc-bad check-lef-bad
+	@$(MAKE) --no-print-directory HANDOFF=$(HANDOFF_1_0_1) HANDOFF_CHECK=$(READBACK)_1.0.1 SIGNOFF_TIMING=runs/signoff_timing.csv handoff-sdc-bad check-lef-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: cases ci ci-parts ci-early ci-function ci-layout ci-eco-function signoff signoff-1.0.1 handoff
@@ -472,7 +485,7 @@ eco-cell-shares: $(ECO_FLOW)/final.odb
 	@$(call cell_shares_run,$(ECO_FLOW)/final.def,$(ECO_REPORTS)); exit $$status
 
 # The hand-off from the ECO's database (make handoff) carries the clock report
-# and the read-back of its SDCs; the refusal targets run on that hand-off.
+# and the read-back of its SDCs; the refusal targets wait for that hand-off.
 ECO_CHECK_TARGETS = eco-equivalence eco-scan eco-floorplan eco-xcheck eco-latency race race-bad bench-four-state bench-random eco-cell-shares handoff handoff-sdc-bad check-lef-bad
 eco-checks: $(ECO_CHECK_TARGETS)
 
@@ -622,16 +635,17 @@ compact-equivalence-bad: $(ECO_NETLIST) $(COMPACT_FLOW)/final.odb
 #   python3 scripts/signoff_timing.py build/signoff/compact_full/report.json compact_full runs/signoff_timing_compact.csv
 HANDOFF_COMPACT = $(BUILD)/handoff_compact
 COMPACT_SIGNOFF_TIMING = runs/signoff_timing_compact.csv
-handoff-compact: compact-flow
+handoff-compact: $(HANDOFF_COMPACT)/database.md5
+$(HANDOFF_COMPACT)/database.md5: $(call compact_sums,$(COMPACT_FLOW)/final.odb $(COMPACT_FLOW)/final.spef $(handoff_inputs) $(COMPACT_SETTINGS) $(wildcard $(COMPACT_SIGNOFF_TIMING)))
 	@test -f $(COMPACT_SIGNOFF_TIMING) || { echo "handoff-compact: no $(COMPACT_SIGNOFF_TIMING) to read the hand-off SDCs back against;" \
 	  "write it from a whole sign-off run of $(COMPACT_SIGNOFF_CONFIG) with scripts/signoff_timing.py"; exit 1; }
-	$(call handoff_recipe,$(COMPACT_FLOW),$(COMPACT)/views,$(COMPACT_REPORTS),$(HANDOFF_COMPACT),$(HANDOFF_CHECK)_compact,$(COMPACT_SIGNOFF_TIMING),$(COMPACT_ENV))
+	$(call handoff_recipe,$(COMPACT_FLOW),$(COMPACT)/views,$(COMPACT_REPORTS),$(HANDOFF_COMPACT),$(READBACK)_compact,$(COMPACT_SIGNOFF_TIMING),$(COMPACT_ENV))
 
-compact-handoff-sdc-bad:
-	@$(COMPACT_ENV) $(MAKE) --no-print-directory HANDOFF=$(HANDOFF_COMPACT) HANDOFF_CHECK=$(HANDOFF_CHECK)_compact SIGNOFF_TIMING=$(COMPACT_SIGNOFF_TIMING) handoff-sdc-bad
+compact-handoff-sdc-bad: $(HANDOFF_COMPACT)/database.md5
+	$(call handoff_sdc_bad_recipe,$(HANDOFF_COMPACT),$(READBACK)_compact,$(COMPACT_SIGNOFF_TIMING),$(COMPACT_ENV))
 
-compact-check-lef-bad:
-	$(call check_lef_bad_recipe,$(HANDOFF_COMPACT),$(HANDOFF_CHECK)_compact/lef_bad,handoff-compact,$(COMPACT_ENV))
+compact-check-lef-bad: $(HANDOFF_COMPACT)/database.md5
+	$(call check_lef_bad_recipe,$(HANDOFF_COMPACT),$(READBACK)_compact/lef_bad,$(COMPACT_ENV))
 
 # PICTURE
 compact-picture: runs/$(DESIGN)_compact.png
@@ -641,7 +655,6 @@ runs/$(DESIGN)_compact.png: $(call compact_sums,$(COMPACT_FLOW)/final.odb flow/p
 	  > $(COMPACT_FLOW)/logs/picture.log 2>&1 && test -s $@ || { tail -20 $(COMPACT_FLOW)/logs/picture.log; echo "compact-picture: no $@"; exit 1; }
 
 # SIGN-OFF
-# The hand-off and its refusal targets run in this order, after the other checks.
 COMPACT_CHECK_TARGETS = compact-floorplan compact-floorplan-bad compact-scan compact-scan-bad \
   compact-clock-report compact-clock-report-bad compact-cell-shares compact-cell-shares-bad \
   compact-equivalence compact-equivalence-bad eco-latency latency-bad eco-xcheck xcheck-bad race race-bad \

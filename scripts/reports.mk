@@ -81,7 +81,7 @@ cell-shares-bad: $(FLOW)/final.odb
 # parasitics. Each is then read back into fresh sessions. Its port slacks, its
 # count of untimed endpoints and its worst setup and hold slack must equal those
 # under the sign-off SDCs, and those of sign-off's own run (SIGNOFF_TIMING).
-HANDOFF_CHECK = $(BUILD)/handoff_check
+HANDOFF_CHECK = $(READBACK)
 SLACK_TOLERANCE = 1.0
 # Release 1.1's figures, from the ECO's sign-off; make handoff-1.0.1 and
 # make signoff-1.0.1 pass release 1.0.1's (runs/signoff_timing.csv).
@@ -100,46 +100,53 @@ handoff-sdc:
 # constraints/shift.sdc with tests/faults/shift_port_constants.patch, and the
 # target fails unless the check fails on slack, on the source line and on
 # untimed endpoints.
-handoff-sdc-bad:
-	@test -f $(HANDOFF_CHECK)/signoff_func_slow.endpoints || { echo "handoff-sdc-bad: no $(HANDOFF_CHECK)/signoff_func_slow.endpoints; run make handoff-sdc first"; exit 1; }
-	@rm -rf $(HANDOFF_CHECK)/sdc_bad && mkdir -p $(HANDOFF_CHECK)/sdc_bad/late $(HANDOFF_CHECK)/sdc_bad/sourcing $(HANDOFF_CHECK)/sdc_bad/shift_1.0/constraints
-	@sdc=$$(ls $(HANDOFF)/$(DESIGN)_func_slow.sdc $(HANDOFF)/$(DESIGN)_func.sdc 2>/dev/null | head -1); \
-	test -n "$$sdc" || { echo "handoff-sdc-bad: no functional hand-off SDC in $(HANDOFF)"; exit 1; }; \
+# $(1) hand-off folder, $(2) its read-back folder, which takes the copies in
+# sdc_bad, $(3) sign-off figures, $(4) variables that every session is given
+define handoff_sdc_bad_recipe
+	@test -f $(1)/database.md5 || { echo "$@: no complete hand-off in $(1)"; exit 1; }
+	@test -f $(2)/signoff_func_slow.endpoints || { echo "$@: no $(2)/signoff_func_slow.endpoints; run make handoff-sdc first"; exit 1; }
+	@rm -rf $(2)/sdc_bad && mkdir -p $(2)/sdc_bad/late $(2)/sdc_bad/sourcing $(2)/sdc_bad/shift_1.0/constraints
+	@sdc=$$(ls $(1)/$(DESIGN)_func_slow.sdc $(1)/$(DESIGN)_func.sdc 2>/dev/null | head -1); \
+	test -n "$$sdc" || { echo "$@: no functional hand-off SDC in $(1)"; exit 1; }; \
 	awk '/^set [a-z_]+_(late|early) [-0-9.]+$$/ { $$3 += 50; changed = 1 } \
 	  /-reference_pin \[get_pins/ { gsub(/-reference_pin \[get_pins \{[^}]*\}\]/, "-reference_pin [get_ports clk]"); changed = 1 } \
-	  { print } END { exit !changed }' $$sdc > $(HANDOFF_CHECK)/sdc_bad/late/$$(basename $$sdc) || \
-	  { echo "handoff-sdc-bad: no clock reference to move in $$sdc"; exit 1; }; \
-	awk 'NR == 2 { print "source /opt/signoff/sdc.tcl" } { print }' $$sdc > $(HANDOFF_CHECK)/sdc_bad/sourcing/$$(basename $$sdc); \
-	cp $(HANDOFF_CHECK)/signoff_func_slow.txt $(HANDOFF_CHECK)/signoff_func_slow.endpoints $(HANDOFF_CHECK)/sdc_bad/late/; \
-	cp $(HANDOFF_CHECK)/signoff_func_slow.* $(HANDOFF_CHECK)/handoff_func_slow.* $(HANDOFF_CHECK)/sdc_bad/sourcing/; \
-	cp constraints/shift.sdc $(HANDOFF_CHECK)/sdc_bad/shift_1.0/constraints/; \
-	patch -s -p1 -d $(HANDOFF_CHECK)/sdc_bad/shift_1.0 < tests/faults/shift_port_constants.patch || \
-	  { echo "handoff-sdc-bad: tests/faults/shift_port_constants.patch does not apply to constraints/shift.sdc"; exit 1; }; \
-	tclsh scripts/handoff_sdc.tcl shift $(HANDOFF_CHECK)/sdc_bad/shift_1.0/constraints/shift.sdc $(HANDOFF_CHECK) $(HANDOFF_CHECK)/sdc_bad/shift_1.0 > $(HANDOFF_CHECK)/sdc_bad/shift_1.0/write.log || \
-	  { cat $(HANDOFF_CHECK)/sdc_bad/shift_1.0/write.log; echo "handoff-sdc-bad: no hand-off SDC from the release 1.0 shift constraints"; exit 1; }; \
-	cp $(HANDOFF_CHECK)/signoff_shift_*.txt $(HANDOFF_CHECK)/signoff_shift_*.endpoints $(HANDOFF_CHECK)/sdc_bad/shift_1.0/; \
+	  { print } END { exit !changed }' $$sdc > $(2)/sdc_bad/late/$$(basename $$sdc) || \
+	  { echo "$@: no clock reference to move in $$sdc"; exit 1; }; \
+	awk 'NR == 2 { print "source /opt/signoff/sdc.tcl" } { print }' $$sdc > $(2)/sdc_bad/sourcing/$$(basename $$sdc); \
+	cp $(2)/signoff_func_slow.txt $(2)/signoff_func_slow.endpoints $(2)/sdc_bad/late/; \
+	cp $(2)/signoff_func_slow.* $(2)/handoff_func_slow.* $(2)/sdc_bad/sourcing/; \
+	cp constraints/shift.sdc $(2)/sdc_bad/shift_1.0/constraints/; \
+	patch -s -p1 -d $(2)/sdc_bad/shift_1.0 < tests/faults/shift_port_constants.patch || \
+	  { echo "$@: tests/faults/shift_port_constants.patch does not apply to constraints/shift.sdc"; exit 1; }; \
+	$(4) tclsh scripts/handoff_sdc.tcl shift $(2)/sdc_bad/shift_1.0/constraints/shift.sdc $(2) $(2)/sdc_bad/shift_1.0 > $(2)/sdc_bad/shift_1.0/write.log || \
+	  { cat $(2)/sdc_bad/shift_1.0/write.log; echo "$@: no hand-off SDC from the release 1.0 shift constraints"; exit 1; }; \
+	cp $(2)/signoff_shift_*.txt $(2)/signoff_shift_*.endpoints $(2)/sdc_bad/shift_1.0/; \
 	pids=""; \
-	PORT_CORNER=slow PORT_SDC=$(HANDOFF_CHECK)/sdc_bad/late/$$(basename $$sdc) PORT_NETLIST=$(HANDOFF)/$(DESIGN).v \
-	  PORT_SPEF=$(HANDOFF)/$(DESIGN).spef PORT_SLACKS=$(HANDOFF_CHECK)/sdc_bad/late/handoff_func_slow.txt \
-	  PORT_SUMMARY=$(HANDOFF_CHECK)/sdc_bad/late/handoff_func_slow.endpoints PORT_THREADS=2 \
-	  $(REPORT_SESSION) -threads 2 scripts/port_slacks.tcl > $(HANDOFF_CHECK)/sdc_bad/late/session.log 2>&1 & pids="$$pids $$!"; \
+	$(4) PORT_CORNER=slow PORT_SDC=$(2)/sdc_bad/late/$$(basename $$sdc) PORT_NETLIST=$(1)/$(DESIGN).v \
+	  PORT_SPEF=$(1)/$(DESIGN).spef PORT_SLACKS=$(2)/sdc_bad/late/handoff_func_slow.txt \
+	  PORT_SUMMARY=$(2)/sdc_bad/late/handoff_func_slow.endpoints PORT_THREADS=2 \
+	  $(REPORT_SESSION) -threads 2 scripts/port_slacks.tcl > $(2)/sdc_bad/late/session.log 2>&1 & pids="$$pids $$!"; \
 	for corner in slow fast; do \
-	  PORT_CORNER=$$corner PORT_SDC=$$(ls $(HANDOFF_CHECK)/sdc_bad/shift_1.0/$(DESIGN)_shift_$$corner.sdc $(HANDOFF_CHECK)/sdc_bad/shift_1.0/$(DESIGN)_shift.sdc 2>/dev/null | head -1) \
-	    PORT_NETLIST=$(HANDOFF)/$(DESIGN).v PORT_SPEF=$(HANDOFF)/$(DESIGN).spef \
-	    PORT_SLACKS=$(HANDOFF_CHECK)/sdc_bad/shift_1.0/handoff_shift_$$corner.txt \
-	    PORT_SUMMARY=$(HANDOFF_CHECK)/sdc_bad/shift_1.0/handoff_shift_$$corner.endpoints PORT_THREADS=2 \
-	    $(REPORT_SESSION) -threads 2 scripts/port_slacks.tcl > $(HANDOFF_CHECK)/sdc_bad/shift_1.0/session_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  $(4) PORT_CORNER=$$corner PORT_SDC=$$(ls $(2)/sdc_bad/shift_1.0/$(DESIGN)_shift_$$corner.sdc $(2)/sdc_bad/shift_1.0/$(DESIGN)_shift.sdc 2>/dev/null | head -1) \
+	    PORT_NETLIST=$(1)/$(DESIGN).v PORT_SPEF=$(1)/$(DESIGN).spef \
+	    PORT_SLACKS=$(2)/sdc_bad/shift_1.0/handoff_shift_$$corner.txt \
+	    PORT_SUMMARY=$(2)/sdc_bad/shift_1.0/handoff_shift_$$corner.endpoints PORT_THREADS=2 \
+	    $(REPORT_SESSION) -threads 2 scripts/port_slacks.tcl > $(2)/sdc_bad/shift_1.0/session_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	for pid in $$pids; do wait $$pid || { tail -n 5 $(HANDOFF_CHECK)/sdc_bad/*/session*.log; echo "handoff-sdc-bad: a timing session on a bad SDC failed"; exit 1; }; done; \
+	for pid in $$pids; do wait $$pid || { tail -n 5 $(2)/sdc_bad/*/session*.log; echo "$@: a timing session on a bad SDC failed"; exit 1; }; done; \
 	status=0; \
 	for case in late:func:slow sourcing:func:slow "shift_1.0:shift:slow fast"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; \
-	  if tclsh scripts/handoff_compare.tcl $(HANDOFF_CHECK)/sdc_bad/$$name $(HANDOFF_CHECK)/sdc_bad/$$name $(SLACK_TOLERANCE) $${rest%%:*} "$${rest#*:}" $(SIGNOFF_TIMING) > $(HANDOFF_CHECK)/sdc_bad/$$name/compare.txt; then \
-	    echo "handoff-sdc-bad: the check passed the $$name SDC"; status=1; \
-	  else grep -m 3 '^FAIL' $(HANDOFF_CHECK)/sdc_bad/$$name/compare.txt; fi; \
+	  if $(4) tclsh scripts/handoff_compare.tcl $(2)/sdc_bad/$$name $(2)/sdc_bad/$$name $(SLACK_TOLERANCE) $${rest%%:*} "$${rest#*:}" $(3) > $(2)/sdc_bad/$$name/compare.txt; then \
+	    echo "$@: the check passed the $$name SDC"; status=1; \
+	  else grep -m 3 '^FAIL' $(2)/sdc_bad/$$name/compare.txt; fi; \
 	done; \
-	grep -q '^FAIL: .*slack' $(HANDOFF_CHECK)/sdc_bad/late/compare.txt || { echo "handoff-sdc-bad: the late SDC failed, but not on slack"; status=1; }; \
-	grep -q '^FAIL: .*sources a file' $(HANDOFF_CHECK)/sdc_bad/sourcing/compare.txt || { echo "handoff-sdc-bad: the sourcing SDC failed, but not on its source line"; status=1; }; \
-	grep -q '^FAIL: shift .* endpoints are untimed' $(HANDOFF_CHECK)/sdc_bad/shift_1.0/compare.txt || { echo "handoff-sdc-bad: the release 1.0 shift SDC failed, but not on untimed endpoints"; status=1; }; \
-	grep -E '^(shift|FAIL: shift .* untimed)' $(HANDOFF_CHECK)/sdc_bad/shift_1.0/compare.txt; \
-	test $$status -eq 0 && echo "handoff-sdc-bad: the late, the sourcing and the release 1.0 shift SDCs were refused"
+	grep -q '^FAIL: .*slack' $(2)/sdc_bad/late/compare.txt || { echo "$@: the late SDC failed, but not on slack"; status=1; }; \
+	grep -q '^FAIL: .*sources a file' $(2)/sdc_bad/sourcing/compare.txt || { echo "$@: the sourcing SDC failed, but not on its source line"; status=1; }; \
+	grep -q '^FAIL: shift .* endpoints are untimed' $(2)/sdc_bad/shift_1.0/compare.txt || { echo "$@: the release 1.0 shift SDC failed, but not on untimed endpoints"; status=1; }; \
+	grep -E '^(shift|FAIL: shift .* untimed)' $(2)/sdc_bad/shift_1.0/compare.txt; \
+	test $$status -eq 0 && echo "$@: the late, the sourcing and the release 1.0 shift SDCs were refused"
+endef
+
+handoff-sdc-bad: $(HANDOFF)/database.md5
+	$(call handoff_sdc_bad_recipe,$(HANDOFF),$(HANDOFF_CHECK),$(SIGNOFF_TIMING))
