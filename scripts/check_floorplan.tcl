@@ -9,11 +9,15 @@ proc fail {message} {
   incr ::failures
 }
 
-proc pass {message} { puts "PASS: $message" }
+proc pass {message} { lappend ::passes $message }
 
-# A check that cannot run counts as failed.
+# A check that cannot run counts as failed. A group's PASS lines are held until
+# its end and printed only if nothing in the group failed.
 proc check {name body} {
+  set ::passes {}
+  set before $::failures
   if {[catch {uplevel 1 $body} message]} { fail "$name could not run: $message" }
+  if {$::failures == $before} { foreach message $::passes { puts "PASS: $message" } }
 }
 
 proc um {dbu} { expr {$dbu / 1000.0} }
@@ -123,7 +127,7 @@ check keep-out {
     set bounds [$row getBBox]
     if {[$bounds xMax] > $low_x && [$bounds xMin] < $high_x && [$bounds yMax] > $low_y && [$bounds yMin] < $high_y} { fail "row [$row getName] runs through the keep-out" }
   }
-  if {$placement && !$inside} { pass "keep-out 20 x 20 um at ([format %.1f $centre_x], [format %.1f $middle_y]) is empty and blocked" }
+  pass "keep-out 20 x 20 um at ([format %.1f $centre_x], [format %.1f $middle_y]) is empty and blocked"
 }
 
 # PIN SIDES
@@ -145,7 +149,7 @@ check pins {
     if {[[$shape getTechLayer] getRoutingLevel] > 7} { fail "port $name is on [[$shape getTechLayer] getName]" }
     if {$name eq "clk" && abs([um $y] - $middle_y) > 1.0} { fail "clk enters at y [um $y], off the midline at $middle_y" }
   }
-  if {!$wrong} { pass "every port on its edge, clk on the midline" }
+  pass "every port on its edge, clk on the midline"
 }
 
 # MACROS
@@ -168,7 +172,6 @@ check macros {
     lappend edges [list $inst $row [dict get $pin_side $orient] $bounds]
   }
   set pairs 0
-  set channels 0
   foreach item $edges {
     lassign $item inst row side bounds
     set edge_x [expr {$side eq "west" ? [$bounds xMin] : [$bounds xMax]}]
@@ -186,7 +189,6 @@ check macros {
     set master [[$inst getMaster] getName]
     set want [expr {$master eq $peer_table_master ? $table_channel : [string match *g_ps* [$inst getName]] ? $peer_channel : $pin_channel}]
     if {abs([um $gap] - $want) > 0.5} { fail "[$inst getName] has a pin channel of [um $gap] um, not $want"; continue }
-    incr channels
     if {[lindex $nearest 2] ne $side} { incr pairs }
   }
   if {$macros_in_core} {
@@ -199,7 +201,7 @@ check macros {
   }
   set pairs [expr {$pairs / 2}]
   if {$pairs != 16} { fail "$pairs facing macro pairs, not 16" }
-  if {$channels == [llength $macros] && $pairs == 16} { pass "35 macros in two rows, 16 facing pairs, every pin edge on its channel ($pin_channel um between pairs, $table_channel um at the peer-ID table, $peer_channel um at the peer-state banks), clock pins towards the band" }
+  pass "35 macros in two rows, 16 facing pairs, every pin edge on its channel ($pin_channel um between pairs, $table_channel um at the peer-ID table, $peer_channel um at the peer-state banks), clock pins towards the band"
 }
 
 # SCAN CHAINS
@@ -283,7 +285,7 @@ check chains {
   if {[llength $lengths] == $scan_chains} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     if {$spread > 1} { fail "chain lengths $lengths are not balanced" }
-    if {!$left && $spread <= 1} { pass "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, all [dict size $flops] flops stitched" }
+    pass "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, all [dict size $flops] flops stitched"
   }
 }
 
@@ -353,12 +355,12 @@ check layers {
       if {$outside > 1500} { if {[incr along] <= 3} { fail "net $current runs [um $outside] um along the die margin" } }
     }
     close $source
-    if {!$along} { pass "no signal wire runs along the die margin outside the pins' windows" }
+    pass "no signal wire runs along the die margin outside the pins' windows"
   }
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [llength [$net getSWires]]} { fail "signal net [$net getName] has special wiring" }
   }
-  if {![dict size $high]} { pass "no signal wire above M7; M8 and M9 carry only VDD and VSS" }
+  pass "no signal wire above M7; M8 and M9 carry only VDD and VSS"
 }
 
 if {$failures} {
