@@ -4,6 +4,7 @@ netlist=$1
 spef=$2
 sdc_dir=$3
 check_dir=$4
+constraints=${5:-constraints}
 modes=${HANDOFF_MODES:-func shift}
 tolerance=${SLACK_TOLERANCE:-1.0}
 reference=${SIGNOFF_TIMING:-runs/signoff_timing.csv}
@@ -41,10 +42,11 @@ time_corners() {
 }
 
 for mode in $modes; do
+  [ -f "$constraints/$mode.sdc" ] || { echo "handoff-sdc: no $constraints/$mode.sdc"; exit 1; }
   echo "handoff-sdc: $mode under the sign-off SDC"
-  time_corners "$mode" signoff "constraints/$mode.sdc" "constraints/$mode.sdc"
+  time_corners "$mode" signoff "$constraints/$mode.sdc" "$constraints/$mode.sdc"
 
-  tclsh scripts/handoff_sdc.tcl "$mode" "constraints/$mode.sdc" "$check_dir" "$sdc_dir" || exit 1
+  tclsh scripts/handoff_sdc.tcl "$mode" "$constraints/$mode.sdc" "$check_dir" "$sdc_dir" || exit 1
 
   # One SDC for the mode, or one for each corner.
   single=$sdc_dir/zamora_slm_$mode.sdc

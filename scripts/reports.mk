@@ -86,22 +86,25 @@ SLACK_TOLERANCE = 1.0
 # Release 1.1's figures, from the ECO's sign-off; make handoff-1.0.1 and
 # make signoff-1.0.1 pass release 1.0.1's (runs/signoff_timing.csv).
 SIGNOFF_TIMING = runs/signoff_timing_eco.csv
+# The sign-off SDCs of each mode; a speed grade names its own folder.
+HANDOFF_CONSTRAINTS = constraints
 
 .PHONY: handoff-sdc handoff-sdc-bad
 
 handoff-sdc:
 	@OPENROAD=$(OPENROAD) SLACK_TOLERANCE=$(SLACK_TOLERANCE) SIGNOFF_TIMING=$(SIGNOFF_TIMING) bash scripts/handoff_sdc.sh \
-	  $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF) $(HANDOFF_CHECK)
+	  $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF) $(HANDOFF_CHECK) $(HANDOFF_CONSTRAINTS)
 
 # The check must refuse a hand-off SDC whose clock reference is 50 ps late (or
 # names the clock port as its reference pin), one that sources a file, and the
 # release 1.0 shift SDCs, which hold scan_en and test_mode at their ports. The
 # first two are made from the functional SDC of the slow corner, the last from
-# constraints/shift.sdc with tests/faults/shift_port_constants.patch, and the
-# target fails unless the check fails on slack, on the source line and on
-# untimed endpoints.
+# the shift SDC of the layout's constraints with tests/faults/shift_port_constants.patch,
+# and the target fails unless the check fails on slack, on the source line and
+# on untimed endpoints.
 # $(1) hand-off folder, $(2) its read-back folder, which takes the copies in
-# sdc_bad, $(3) sign-off figures, $(4) variables that every session is given
+# sdc_bad, $(3) sign-off figures, $(4) variables that every session is given,
+# $(5) folder of the sign-off SDCs (constraints/ if none is named)
 define handoff_sdc_bad_recipe
 	@test -f $(1)/database.md5 || { echo "$@: no complete hand-off in $(1)"; exit 1; }
 	@test -f $(2)/signoff_func_slow.endpoints || { echo "$@: no $(2)/signoff_func_slow.endpoints; run make handoff-sdc first"; exit 1; }
@@ -115,9 +118,9 @@ define handoff_sdc_bad_recipe
 	awk 'NR == 2 { print "source /opt/signoff/sdc.tcl" } { print }' $$sdc > $(2)/sdc_bad/sourcing/$$(basename $$sdc); \
 	cp $(2)/signoff_func_slow.txt $(2)/signoff_func_slow.endpoints $(2)/sdc_bad/late/; \
 	cp $(2)/signoff_func_slow.* $(2)/handoff_func_slow.* $(2)/sdc_bad/sourcing/; \
-	cp constraints/shift.sdc $(2)/sdc_bad/shift_1.0/constraints/; \
+	cp $(or $(5),constraints)/shift.sdc $(2)/sdc_bad/shift_1.0/constraints/; \
 	patch -s -p1 -d $(2)/sdc_bad/shift_1.0 < tests/faults/shift_port_constants.patch || \
-	  { echo "$@: tests/faults/shift_port_constants.patch does not apply to constraints/shift.sdc"; exit 1; }; \
+	  { echo "$@: tests/faults/shift_port_constants.patch does not apply to $(or $(5),constraints)/shift.sdc"; exit 1; }; \
 	$(4) tclsh scripts/handoff_sdc.tcl shift $(2)/sdc_bad/shift_1.0/constraints/shift.sdc $(2) $(2)/sdc_bad/shift_1.0 > $(2)/sdc_bad/shift_1.0/write.log || \
 	  { cat $(2)/sdc_bad/shift_1.0/write.log; echo "$@: no hand-off SDC from the release 1.0 shift constraints"; exit 1; }; \
 	cp $(2)/signoff_shift_*.txt $(2)/signoff_shift_*.endpoints $(2)/sdc_bad/shift_1.0/; \
