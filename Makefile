@@ -539,6 +539,87 @@ compact-feed-points: $(COMPACT_FLOW)/reports/ir_drop.txt
 	@mkdir -p signoff/compact
 	$(CHECK_PYTHON) scripts/feed_points.py $(COMPACT_FLOW)/reports signoff/compact
 
+# CHECKS OF A DERIVATIVE LAYOUT
+# Recipes that the own checks of derivative layouts share.
+
+# The floorplan check on the placed and the final DEF.
+# $(1) flow folder, $(2) variables that the check is given, $(3) target that makes the layout
+define layout_floorplan_recipe
+	@test -f $(1)/final.def || { echo "$@: no $(1)/final.def; run make $(3) first"; exit 1; }
+	$(call floorplan_check,$(1)/place.def,$(2))
+	$(call floorplan_check,$(1)/final.def,$(2))
+endef
+
+# Scan shift through every chain of the final netlist.
+# $(1) flow folder, $(2) folder of the run, $(3) target that makes the layout
+define layout_scan_recipe
+	@test -f $(1)/final.v || { echo "$@: no $(1)/final.v; run make $(3) first"; exit 1; }
+	@$(call scan_run,$(1)/final.v,$(2)); \
+	if [ $$status -ne 0 ]; then echo "$@: FAILED, see $(2)"; exit 1; fi; echo "$@: passed"
+endef
+
+# The final netlist against revision 1.1's patched RTL. The target sets
+# EQUIVALENCE_STAGES to the synthesis that hints it.
+# $(1) flow folder, $(2) folder of the run, resolved, $(3) target that makes the layout
+define layout_equivalence_recipe
+	@test -f $(1)/final.v || { echo "$@: no $(1)/final.v; run make $(3) first"; exit 1; }
+	@$(call equivalence_run,$(1)/final.v,$(2)); \
+	if [ $$status -ne 0 ]; then echo "$@: FAILED, see $(2)/run.log"; exit 1; fi; echo "$@: passed"
+endef
+
+# Scan shift, clock report, cell shares and equivalence on a layout's final
+# database, each with its refusal run.
+# $(1) name, which prefixes the targets, $(2) flow folder, $(3) checks folder,
+# $(4) reports folder, $(5) variables that each session is given, $(6)
+# synthesized netlist, beside whose stages folder it lies, $(7) the checks
+# folder resolved, for the equivalence
+define layout_check_rules
+$(1)-scan: $(CHECKS)/models/cells.v $(2)/final.odb
+	$$(call layout_scan_recipe,$(2),$(3)/scan,$(1)-flow)
+
+$(1)-scan-bad: $(CHECKS)/models/cells.v $(2)/final.odb
+	$$(call scan_bad_recipe,$(2)/final.v,$(3)/scan_bad,3 4)
+
+$(1)-clock-report: $(2)/final.spef
+	@$$(call clock_report_run,$(2)/final.def,$(2)/final.spef,$(4),$(5)); exit $$$$status
+
+$(1)-clock-report-bad: $(2)/final.spef
+	$$(call clock_report_bad_recipe,$(2)/final.def,$(2)/final.spef,$(4)/bad,$(5))
+
+$(1)-cell-shares: $(2)/final.odb
+	@$$(call cell_shares_run,$(2)/final.def,$(4),$(5)); exit $$$$status
+
+$(1)-cell-shares-bad: $(2)/final.odb
+	$$(call cell_shares_bad_recipe,$(2)/final.def,$(4)/bad,$(5))
+
+$(1)-equivalence $(1)-equivalence-bad: DESIGN_FILES := $$(addprefix $(ECO_SRC)/,$$(DESIGN_FILES))
+$(1)-equivalence $(1)-equivalence-bad: EQUIVALENCE_STAGES = $(dir $(6))stages
+$(1)-equivalence: $(6) $(2)/final.odb
+	$$(call layout_equivalence_recipe,$(2),$(7)/equivalence,$(1)-flow)
+
+$(1)-equivalence-bad: $(6) $(2)/final.odb
+	$$(call equivalence_bad_recipe,$(2)/final.v,$(7))
+endef
+
+# The floorplan check and the early sign-off run on the placed DEF.
+# $(1) flow folder, $(2) variables that the check is given, $(3) sign-off
+# configuration, $(4) folder of the early run under build/signoff
+define placement_checks_recipe
+	$(call floorplan_check,$(1)/place.def,$(2))
+	signoff run $(3) --early $(1)/place.def --out $(BUILD)/signoff/$(4) -j $(SIGNOFF_CORES)
+endef
+
+# The checks on revision 1.1's RTL, which every layout of it shares.
+REVISION_1_1_CHECKS = eco-latency latency-bad eco-xcheck xcheck-bad race race-bad bench-four-state bench-random
+
+# The layout picture of the final DEF.
+# $(1) flow folder, $(2) variables that the session is given
+define layout_picture_recipe
+	@mkdir -p runs $(1)/logs
+	QT_QPA_PLATFORM=offscreen $(2) PICTURE_DEF=$(1)/final.def PICTURE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl \
+	  > $(1)/logs/picture.log 2>&1 && test -s $@ || { tail -20 $(1)/logs/picture.log; echo "picture: no $@"; exit 1; }
+endef
+
 # COMPACT CHECKS
 # The compact's own checks, each with a run on a broken copy that must fail:
 # floorplan, scan shift and equivalence on its layout, its clock report and
@@ -555,9 +636,7 @@ compact_sums = $(foreach file,$(1),$(COMPACT_SUMS)$(abspath $(file)).sum)
 # FLOORPLAN
 # The outline targets are the compact's own, from its settings.
 compact-floorplan: $(COMPACT_FLOW)/final.odb
-	@test -f $(COMPACT_FLOW)/final.def || { echo "compact-floorplan: no $(COMPACT_FLOW)/final.def; run make compact-flow first"; exit 1; }
-	$(call floorplan_check,$(COMPACT_FLOW)/place.def,$(COMPACT_ENV))
-	$(call floorplan_check,$(COMPACT_FLOW)/final.def,$(COMPACT_ENV))
+	$(call layout_floorplan_recipe,$(COMPACT_FLOW),$(COMPACT_ENV),compact-flow)
 
 # The check must refuse an outline grown north by 20 rows, whose die is then
 # over its area and whose core is off its aspect, and a macro mirrored across
@@ -591,40 +670,10 @@ compact-floorplan-bad: $(COMPACT_FLOW)/final.odb
 	  { grep -E '^FAIL|check_floorplan' $$log; echo "compact-floorplan-bad: the check failed, but not on the die area, the core aspect and $$macro"; exit 1; }; \
 	grep -E '^FAIL: (die area|core aspect|.* row is )' $$log; echo "compact-floorplan-bad: the grown outline and the mirrored macro were refused"
 
-# SCAN SHIFT
-compact-scan: $(CHECKS)/models/cells.v $(COMPACT_FLOW)/final.odb
-	@test -f $(COMPACT_FLOW)/final.v || { echo "compact-scan: no $(COMPACT_FLOW)/final.v; run make compact-flow first"; exit 1; }
-	@$(call scan_run,$(COMPACT_FLOW)/final.v,$(COMPACT_CHECKS)/scan); \
-	if [ $$status -ne 0 ]; then echo "compact-scan: FAILED, see $(COMPACT_CHECKS)/scan"; exit 1; fi; echo "compact-scan: passed"
-
-compact-scan-bad: $(CHECKS)/models/cells.v $(COMPACT_FLOW)/final.odb
-	$(call scan_bad_recipe,$(COMPACT_FLOW)/final.v,$(COMPACT_CHECKS)/scan_bad,3 4)
-
-# CLOCK REPORT AND CELL SHARES
-compact-clock-report: $(COMPACT_FLOW)/final.spef
-	@$(call clock_report_run,$(COMPACT_FLOW)/final.def,$(COMPACT_FLOW)/final.spef,$(COMPACT_REPORTS),$(COMPACT_ENV)); exit $$status
-
-compact-clock-report-bad: $(COMPACT_FLOW)/final.spef
-	$(call clock_report_bad_recipe,$(COMPACT_FLOW)/final.def,$(COMPACT_FLOW)/final.spef,$(COMPACT_REPORTS)/bad,$(COMPACT_ENV))
-
-compact-cell-shares: $(COMPACT_FLOW)/final.odb
-	@$(call cell_shares_run,$(COMPACT_FLOW)/final.def,$(COMPACT_REPORTS),$(COMPACT_ENV)); exit $$status
-
-compact-cell-shares-bad: $(COMPACT_FLOW)/final.odb
-	$(call cell_shares_bad_recipe,$(COMPACT_FLOW)/final.def,$(COMPACT_REPORTS)/bad,$(COMPACT_ENV))
-
-# EQUIVALENCE
-# The compact's netlist against revision 1.1's patched RTL, hinted by its synthesis.
+# SCAN SHIFT, CLOCK REPORT, CELL SHARES AND EQUIVALENCE
+# The equivalence is hinted by the synthesis of revision 1.1, whose netlist the compact lays out.
 compact_equivalence_folder = $(shell readlink -f $(BUILD))/compact/checks
-compact-equivalence compact-equivalence-bad: DESIGN_FILES := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
-compact-equivalence compact-equivalence-bad: EQUIVALENCE_STAGES = $(ECO_SYNTH)/stages
-compact-equivalence: $(ECO_NETLIST) $(COMPACT_FLOW)/final.odb
-	@test -f $(COMPACT_FLOW)/final.v || { echo "compact-equivalence: no $(COMPACT_FLOW)/final.v; run make compact-flow first"; exit 1; }
-	@$(call equivalence_run,$(COMPACT_FLOW)/final.v,$(compact_equivalence_folder)/equivalence); \
-	if [ $$status -ne 0 ]; then echo "compact-equivalence: FAILED, see $(COMPACT_CHECKS)/equivalence/run.log"; exit 1; fi; echo "compact-equivalence: passed"
-
-compact-equivalence-bad: $(ECO_NETLIST) $(COMPACT_FLOW)/final.odb
-	$(call equivalence_bad_recipe,$(COMPACT_FLOW)/final.v,$(compact_equivalence_folder))
+$(eval $(call layout_check_rules,compact,$(COMPACT_FLOW),$(COMPACT_CHECKS),$(COMPACT_REPORTS),$(COMPACT_ENV),$(ECO_NETLIST),$(compact_equivalence_folder)))
 
 # HAND-OFF
 # The compact's views from its own database. The read-back compares with the
@@ -650,15 +699,12 @@ compact-check-lef-bad: $(HANDOFF_COMPACT)/database.md5
 # PICTURE
 compact-picture: runs/$(DESIGN)_compact.png
 runs/$(DESIGN)_compact.png: $(call compact_sums,$(COMPACT_FLOW)/final.odb flow/picture.tcl)
-	@mkdir -p runs $(COMPACT_FLOW)/logs
-	QT_QPA_PLATFORM=offscreen $(COMPACT_ENV) PICTURE_DEF=$(COMPACT_FLOW)/final.def PICTURE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl \
-	  > $(COMPACT_FLOW)/logs/picture.log 2>&1 && test -s $@ || { tail -20 $(COMPACT_FLOW)/logs/picture.log; echo "compact-picture: no $@"; exit 1; }
+	$(call layout_picture_recipe,$(COMPACT_FLOW),$(COMPACT_ENV))
 
 # SIGN-OFF
 COMPACT_CHECK_TARGETS = compact-floorplan compact-floorplan-bad compact-scan compact-scan-bad \
   compact-clock-report compact-clock-report-bad compact-cell-shares compact-cell-shares-bad \
-  compact-equivalence compact-equivalence-bad eco-latency latency-bad eco-xcheck xcheck-bad race race-bad \
-  bench-four-state bench-random handoff-compact compact-handoff-sdc-bad compact-check-lef-bad
+  compact-equivalence compact-equivalence-bad $(REVISION_1_1_CHECKS) handoff-compact compact-handoff-sdc-bad compact-check-lef-bad
 compact-checks: $(COMPACT_CHECK_TARGETS)
 
 signoff-compact: compact-flow compact-checks compact-picture
@@ -666,8 +712,7 @@ signoff-compact: compact-flow compact-checks compact-picture
 
 # The floorplan check and the early run on the compact's placement.
 ci-compact: compact-place
-	$(call floorplan_check,$(COMPACT_FLOW)/place.def,$(COMPACT_ENV))
-	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_FLOW)/place.def --out $(BUILD)/signoff/ci_compact_early -j $(SIGNOFF_CORES)
+	$(call placement_checks_recipe,$(COMPACT_FLOW),$(COMPACT_ENV),$(COMPACT_SIGNOFF_CONFIG),ci_compact_early)
 
 # 1.50 GHZ GRADE
 # zamora_slm_fast synthesizes revision 1.1's patched copy again at a core clock
@@ -723,3 +768,4 @@ $(eval $(call layout_rules,$(FAST_FLOW),$(FAST_SUMS),$(FAST_NETLIST),$(FAST_SETT
 
 fast-place: $(FAST_FLOW)/place.odb
 fast-flow: $(FAST_FLOW)/final.odb $(FAST_FLOW)/final.spef
+
