@@ -199,7 +199,8 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 # and a target that reads a hand-off names it and waits for a complete one.
 # $(1) database folder, $(2) views folder, $(3) clock report folder,
 # $(4) hand-off folder, $(5) read-back folder, $(6) sign-off figures,
-# $(7) variables that every session is given.
+# $(7) variables that every session is given, $(8) folder of the sign-off SDCs
+# (constraints/ if none is named).
 handoff_database = $(addprefix $(1)/final.,odb def v spef gds)
 handoff_inputs = $(common) flow/config.tcl flow/views.tcl constraints/shift.sdc scripts/handoff_sdc.sh scripts/handoff_sdc.tcl \
   scripts/port_slacks.tcl scripts/handoff_compare.tcl scripts/clock_report.tcl scripts/check_lef.tcl
@@ -216,7 +217,7 @@ define handoff_recipe
 	cp $(1)/final.v $(4)/$(DESIGN).v
 	cp $(1)/final.spef $(4)/$(DESIGN).spef
 	cp $(2)/$(DESIGN).lef $(2)/$(DESIGN)_slow.lib $(2)/$(DESIGN)_fast.lib $(4)/
-	@$(7) $(MAKE) --no-print-directory HANDOFF=$(4) HANDOFF_CHECK=$(5) SIGNOFF_TIMING=$(6) handoff-sdc
+	@$(7) $(MAKE) --no-print-directory HANDOFF=$(4) HANDOFF_CHECK=$(5) SIGNOFF_TIMING=$(6) $(if $(8),HANDOFF_CONSTRAINTS=$(8)) handoff-sdc
 	@$(call clock_report_run,$(1)/final.def,$(1)/final.spef,$(3),$(7)); \
 	[ $$status -eq 0 ] || { echo "handoff: the clock report failed"; exit 1; }
 	cp $(3)/clock_slow.txt $(4)/$(DESIGN)_clock_slow.txt
@@ -339,7 +340,7 @@ ci:
 	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad latency latency-bad ci-layout equivalence \
-  ci-eco-function eco-equivalence race race-bad bench-four-state bench-random ci-compact
+  ci-eco-function eco-equivalence race race-bad bench-four-state bench-random ci-compact ci-fast
 
 # The revision 1.1 ECO: its sign-off configuration and checks.
 ECO_SIGNOFF_CONFIG = signoff/zamora_slm_eco.toml
@@ -540,7 +541,7 @@ compact-feed-points: $(COMPACT_FLOW)/reports/ir_drop.txt
 	$(CHECK_PYTHON) scripts/feed_points.py $(COMPACT_FLOW)/reports signoff/compact
 
 # CHECKS OF A DERIVATIVE LAYOUT
-# Recipes that the own checks of derivative layouts share.
+# Recipes that the own checks of the compact and of the 1.50 GHz grade share.
 
 # The floorplan check on the placed and the final DEF.
 # $(1) flow folder, $(2) variables that the check is given, $(3) target that makes the layout
@@ -769,3 +770,132 @@ $(eval $(call layout_rules,$(FAST_FLOW),$(FAST_SUMS),$(FAST_NETLIST),$(FAST_SETT
 fast-place: $(FAST_FLOW)/place.odb
 fast-flow: $(FAST_FLOW)/final.odb $(FAST_FLOW)/final.spef
 
+# 1.50 GHZ GRADE CHECKS
+# The grade's own checks, each with a run on a broken copy that must fail:
+# floorplan, pins, scan shift and equivalence on its layout, its clock report
+# and cell shares, and its hand-off. The checks on revision 1.1's RTL, the
+# latency bounds among them, are the ECO's.
+FAST_CHECKS = $(FAST)/checks
+FAST_REPORTS = $(FAST)/reports
+FAST_VIEWS = $(FAST)/views
+FAST_SIGNOFF_CONFIG = signoff/zamora_slm_fast.toml
+
+.PHONY: fast-floorplan fast-floorplan-bad fast-pins fast-pins-bad fast-scan fast-scan-bad fast-clock-report fast-clock-report-bad \
+  fast-cell-shares fast-cell-shares-bad fast-equivalence fast-equivalence-bad fast-views handoff-fast fast-handoff-sdc-bad \
+  fast-check-lef-bad fast-picture fast-checks signoff-fast ci-fast
+
+# FLOORPLAN
+# The outline targets are release 1.1.1's fixed outline, which the grade keeps.
+fast-floorplan: $(FAST_FLOW)/final.odb
+	$(call layout_floorplan_recipe,$(FAST_FLOW),$(FAST_ENV),fast-flow)
+
+# The check must refuse a die one site wider than release 1.1.1's and a north
+# bank that stands past the core's top edge, as place_macro left the grade's
+# first trial. This copy of the final DEF has the die grown east by 54 nm and
+# the first north RE bank lifted by one row, and the target fails unless the
+# check ends with its verdict and fails on these two and nothing else.
+fast_floorplan_bad = $(FAST_CHECKS)/floorplan_bad
+fast-floorplan-bad: $(FAST_FLOW)/final.odb
+	@mkdir -p $(fast_floorplan_bad)
+	@awk -v grow=54 -v lift=270 -v lifted=$(fast_floorplan_bad)/lifted.txt ' \
+	  /^DIEAREA / { $$7 += grow; grown = 1 } \
+	  !moved && /fakeram_256x128 \+ (FIXED|FIRM|PLACED) \( -?[0-9]+ -?[0-9]+ \) (S|FS) ;/ { $$8 += lift; print $$2 > lifted; moved = 1 } \
+	  { print } \
+	  END { exit !(grown && moved) }' $(FAST_FLOW)/final.def > $(fast_floorplan_bad)/broken.def || \
+	  { echo "fast-floorplan-bad: no die or north bank to change in $(FAST_FLOW)/final.def"; exit 1; }
+	@if $(call floorplan_check,$(fast_floorplan_bad)/broken.def,$(FAST_ENV)) > $(fast_floorplan_bad)/broken.log 2>&1; then \
+	  echo "fast-floorplan-bad: the check passed a broken DEF"; exit 1; fi
+	@macro=$$(tr -d '\\' < $(fast_floorplan_bad)/lifted.txt); tr -d '\\' < $(fast_floorplan_bad)/broken.log > $(fast_floorplan_bad)/failures.log; \
+	verdict=$$(sed -n -E 's/^check_floorplan: ([0-9]+) failures in .*/\1/p' $(fast_floorplan_bad)/failures.log); \
+	[ -n "$$verdict" ] || { tail -5 $(fast_floorplan_bad)/failures.log; echo "fast-floorplan-bad: the check ended without its verdict"; exit 1; }; \
+	grep -q '^FAIL: die is [0-9.]* x [0-9.]* um, not ' $(fast_floorplan_bad)/failures.log && \
+	grep -q -F "FAIL: $$macro reaches past the core " $(fast_floorplan_bad)/failures.log && \
+	[ $$verdict -eq 2 ] && [ $$(grep -c '^FAIL' $(fast_floorplan_bad)/failures.log) -eq 2 ] || \
+	  { grep '^FAIL' $(fast_floorplan_bad)/failures.log; echo "fast-floorplan-bad: the check did not fail on exactly the die and $$macro ($$verdict failures)"; exit 1; }; \
+	grep '^FAIL' $(fast_floorplan_bad)/failures.log; echo "fast-floorplan-bad: the wider die and the lifted bank were refused, and nothing else"
+
+# VIEWS
+# The grade's abstract and timing views, each corner in a session of its own.
+fast-views: $(FAST_VIEWS)/$(DESIGN).lef $(FAST_VIEWS)/$(DESIGN)_slow.lib $(FAST_VIEWS)/$(DESIGN)_fast.lib
+$(FAST_VIEWS)/$(DESIGN)_%.lib: $(call fast_sums,$(FAST_FLOW)/final.odb $(FAST_FLOW)/final.spef $(common) flow/views.tcl $(FAST_SETTINGS) $(FAST_SDC)) $(FAST_SUMS)/settings.views.sum
+	@mkdir -p $(FAST_VIEWS) $(FAST_FLOW)/logs
+	@$(FAST_ENV) VIEW_CORNER=$* VIEW_DIR=$(FAST_VIEWS) $(LAYOUT) flow/views.tcl > $(FAST_FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(FAST_FLOW)/logs/views_$*.log; exit 1; }
+	@echo "fast-views: $@"
+$(FAST_VIEWS)/$(DESIGN).lef: $(FAST_VIEWS)/$(DESIGN)_slow.lib
+
+# PINS
+# Every signal pin of the grade where release 1.1.1 has it, with its layer and
+# shape, in the same outline: the grade's abstract against release 1.1.1's
+# hand-off abstract.
+fast-pins: $(HANDOFF_ECO)/database.md5 $(FAST_VIEWS)/$(DESIGN).lef
+	$(FAST_ENV) tclsh scripts/check_lef.tcl $(FAST_VIEWS)/$(DESIGN).lef $(HANDOFF_ECO)/$(DESIGN).lef
+
+# The check must refuse a pin moved by one track along its edge. This copy of
+# the grade's abstract has tmr_slot 48 nm to the east, still on the north
+# edge and its layer, and the target fails unless the check fails on that pin
+# and nothing else.
+fast_pins_bad = $(FAST_CHECKS)/pins_bad
+fast-pins-bad: $(HANDOFF_ECO)/database.md5 $(FAST_VIEWS)/$(DESIGN).lef
+	@mkdir -p $(fast_pins_bad)
+	@awk -v pin=tmr_slot -v shift=0.048 ' \
+	  $$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" { $$2 += shift; $$4 += shift; moved = 1 } \
+	  inside && $$1 == "END" && $$2 == pin { inside = 0 } \
+	  { print } \
+	  END { exit !moved }' $(FAST_VIEWS)/$(DESIGN).lef > $(fast_pins_bad)/moved.lef || \
+	  { echo "fast-pins-bad: no tmr_slot shape in $(FAST_VIEWS)/$(DESIGN).lef"; exit 1; }
+	@if $(FAST_ENV) tclsh scripts/check_lef.tcl $(fast_pins_bad)/moved.lef $(HANDOFF_ECO)/$(DESIGN).lef > $(fast_pins_bad)/pins.log 2>&1; then \
+	  echo "fast-pins-bad: the check passed a LEF with tmr_slot moved"; exit 1; fi
+	@log=$(fast_pins_bad)/pins.log; \
+	grep -q '^check_lef: .* fails 1 checks$$' $$log && [ $$(grep -c '^FAIL' $$log) -eq 1 ] && grep -q '^FAIL: pin tmr_slot: shapes ' $$log || \
+	  { grep -E '^FAIL|^check_lef' $$log | head -20; echo "fast-pins-bad: the check did not fail on exactly the moved tmr_slot"; exit 1; }; \
+	grep '^FAIL' $$log; echo "fast-pins-bad: the moved tmr_slot was refused, and nothing else"
+
+# SCAN SHIFT, CLOCK REPORT, CELL SHARES AND EQUIVALENCE
+# The equivalence is hinted by the grade's own synthesis.
+fast_equivalence_folder = $(shell readlink -f $(BUILD))/fast/checks
+$(eval $(call layout_check_rules,fast,$(FAST_FLOW),$(FAST_CHECKS),$(FAST_REPORTS),$(FAST_ENV),$(FAST_NETLIST),$(fast_equivalence_folder)))
+
+# HAND-OFF
+# The grade's views from its own database, its SDCs written from the grade's
+# constraints. The read-back compares with the timing figures of a whole
+# sign-off run of the grade, and the target fails without them. They are
+# renewed from the run of the layout of record:
+#   make fast-flow
+#   signoff run signoff/zamora_slm_fast.toml -j 8 --out build/signoff/fast_full
+#   python3 scripts/signoff_timing.py build/signoff/fast_full/report.json fast_full runs/signoff_timing_fast.csv
+HANDOFF_FAST = $(BUILD)/handoff_fast
+FAST_SIGNOFF_TIMING = runs/signoff_timing_fast.csv
+FAST_CONSTRAINTS = $(FAST)/constraints
+$(call fast_sums,$(FAST_CONSTRAINTS)/shift.sdc): $(FAST_CONSTRAINTS)/shift.sdc
+handoff-fast: $(HANDOFF_FAST)/database.md5
+$(HANDOFF_FAST)/database.md5: $(call fast_sums,$(FAST_FLOW)/final.odb $(FAST_FLOW)/final.spef $(handoff_inputs) $(FAST_SETTINGS) \
+  $(FAST_SDC) $(FAST_CONSTRAINTS)/shift.sdc $(wildcard $(FAST_SIGNOFF_TIMING)))
+	@test -f $(FAST_SIGNOFF_TIMING) || { echo "handoff-fast: no $(FAST_SIGNOFF_TIMING) to read the hand-off SDCs back against;" \
+	  "write it from a whole sign-off run of $(FAST_SIGNOFF_CONFIG) with scripts/signoff_timing.py"; exit 1; }
+	$(call handoff_recipe,$(FAST_FLOW),$(FAST_VIEWS),$(FAST_REPORTS),$(HANDOFF_FAST),$(READBACK)_fast,$(FAST_SIGNOFF_TIMING),$(FAST_ENV),$(FAST_CONSTRAINTS))
+
+fast-handoff-sdc-bad: $(HANDOFF_FAST)/database.md5
+	$(call handoff_sdc_bad_recipe,$(HANDOFF_FAST),$(READBACK)_fast,$(FAST_SIGNOFF_TIMING),$(FAST_ENV),$(FAST_CONSTRAINTS))
+
+fast-check-lef-bad: $(HANDOFF_FAST)/database.md5
+	$(call check_lef_bad_recipe,$(HANDOFF_FAST),$(READBACK)_fast/lef_bad,$(FAST_ENV))
+
+# PICTURE
+# The picture is not kept in runs/ until the grade's layout of record is final.
+fast-picture: runs/$(DESIGN)_fast.png
+runs/$(DESIGN)_fast.png: $(call fast_sums,$(FAST_FLOW)/final.odb flow/picture.tcl)
+	$(call layout_picture_recipe,$(FAST_FLOW),$(FAST_ENV))
+
+# SIGN-OFF
+FAST_CHECK_TARGETS = fast-floorplan fast-floorplan-bad fast-pins fast-pins-bad fast-scan fast-scan-bad \
+  fast-clock-report fast-clock-report-bad fast-cell-shares fast-cell-shares-bad \
+  fast-equivalence fast-equivalence-bad $(REVISION_1_1_CHECKS) handoff-fast fast-handoff-sdc-bad fast-check-lef-bad
+fast-checks: $(FAST_CHECK_TARGETS)
+
+signoff-fast: fast-flow fast-checks fast-picture
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The floorplan check and the early run on the grade's placement.
+ci-fast: fast-place
+	$(call placement_checks_recipe,$(FAST_FLOW),$(FAST_ENV),$(FAST_SIGNOFF_CONFIG),ci_fast_early)
