@@ -239,3 +239,13 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 router markers
      - 1,542 s
      - release_1_2.rst
+   * - refusal runs of the own checks on the working build of release 1.2: the floorplan, scan shift and hand-off refusals and the floorplan check's summaries, each on its real input and on wrong ones; then ``make -j8 check-lef-bad handoff-sdc-bad`` in a fresh clone with an empty build folder
+     - 7c54ebd
+     - hand-off and refusal runs
+     - as above
+     - as above
+     - as above
+     - as above
+     - not run
+     - frozen, ECO and compact DEF and netlist those of release 1.2
+     - check_fixes.rst
