@@ -2,8 +2,109 @@ Integration notes
 =================
 
 Zamora-SLM is delivered as one flat hard block, ``zamora_slm``, for each of the modem's two sidelink carriers.
-These notes give what the chip needs to place, power, clock and time it, for release 1.1: revision 1.1 of the RTL, as a functional ECO on the routed database of release 1.0.1, and for release 1.2's compact derivative of it.
+These notes give what the chip needs to place, power, clock and time it, for release 1.1: revision 1.1 of the RTL, as a functional ECO on the routed database of release 1.0.1, for release 1.2's compact derivative of it, and for release 1.3's 1.50 GHz grade.
 Figures marked as estimates rest on the fakeram abstracts and their typical-only timing.
+
+Release 1.3: the 1.50 GHz grade
+-------------------------------
+
+Release 1.3 adds ``zamora_slm_fast``, revision 1.1 synthesized and laid out again for a core clock of 666 ps (1.50 GHz) in place of 709 ps.
+Its outline, pins, layers, keep-out, power grid and feed points are release 1.1.1's, so a chip can take either grade without a change to its floorplan.
+Its function, registers, ``ID`` (0x5A53_4C02), port budgets in ps and scan chains (16 chains, 19,017 flops) are release 1.1.1's as well.
+``make handoff-fast`` gathers its views in ``build/handoff_fast/``, with the same files as ``make handoff``, from its own database; its LEF equals release 1.1.1's in outline and in every signal pin (``make fast-pins``).
+
+What the chip changes to take the grade:
+
+- ``clk`` runs at 666 ps and ``axil_clk`` at 1,332 ps, high for one ``clk`` high phase (333 ps) every second ``clk`` cycle.
+- The neighbouring registers of the core-clock interfaces are clocked at the grade's mean-arrival reference below, 10 to 16 ps earlier than release 1.1.1's.
+- The neighbours' clocks stay inside the grade's port margins below.
+- The supply carries the grade's power, and the drop is checked with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Release 1.1.1
+     - 1.50 GHz grade
+   * - Core clock, divided clock
+     - 709 ps, 1,418 ps
+     - 666 ps, 1,332 ps
+   * - Worst setup at SS, hold at FF (sign-off)
+     - +14.5 ps, +6.9 ps
+     - +18.6 ps, +8.1 ps
+   * - Static drop, VDD and VSS, at 40 um feed points (estimates)
+     - 1.13%, 1.69%
+     - 1.42%, 1.81%
+   * - Power at SS, workload case (estimate)
+     - 273.6 mW
+     - 293.6 mW
+   * - Macro power for the drop (the limits')
+     - 4.0 mW a 256x128 bank, 2.0 mW the others
+     - 4.3 mW and 2.2 mW
+
+Power.
+The drop was signed off with the chip's grid feeding each rail's M9 straps at release 1.1.1's points (``signoff/feed_40um.toml``).
+The worst VDD drop lies beside a macro clock buffer at 230.6, 42.9 um, and the worst VSS drop at the peer-ID table, 5.3, 203.8 um.
+
+Clocks.
+The grade's tree gives these arrivals after the block's ``clk`` pin, from its hand-off clock reports and SDCs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - SS
+     - FF
+   * - 1.50 GHz grade: mean-arrival reference, late and early
+     - 294.5 and 255.4 ps
+     - 190.9 and 166.9 ps
+   * - 1.50 GHz grade: registers on ``clk``, earliest to latest (mean)
+     - 280.5 to 315.8 ps (295.0)
+     - 178.4 to 205.5 ps (191.2)
+   * - 1.50 GHz grade: SRAM clock pins, latest
+     - 322.0 ps
+     - 212.5 ps
+   * - release 1.1.1: mean-arrival reference, late and early
+     - 310.2 and 270.3 ps
+     - 200.7 and 175.7 ps
+
+Port margins of the grade, from its hand-off read-back (``make handoff-fast``), in ps, with the same meaning as in section Clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Neighbour may be late by (SS / FF)
+     - Neighbour may be early by (SS / FF)
+   * - RE stream in
+     - 320 ps
+     - 48 / 156
+     - 65 / 15
+   * - SCI in
+     - 280 ps
+     - 70 / 186
+     - 56 / 22
+   * - timer in
+     - 355 ps
+     - 54 / 157
+     - 55 / 27
+   * - reports in (``m_rpt_tready``)
+     - 285 ps
+     - 77 / 202
+     - 67 / 30
+   * - RE, SCI, reports out
+     - 320, 280, 285 ps
+     - 102 / 48 (reports out the smallest)
+     - 97 / 189 (RE out the smallest)
+
+Against release 1.1.1 a late neighbour has less room on every input at SS (RE stream 48 ps against 81, timer 54 against 69), and an early one more at FF (RE stream 15 ps against 12, timer 27 against 7).
+Every input on ``clk`` keeps the grade's own floor, 20 ps for a late neighbour at SS and 10 ps for an early one at FF (Zamora-SLM plan, 1.50 GHz grade).
+
+SRAMs.
+The grade's SRAM paths rest on the fakeram views and are estimates.
+The peer-ID table's read data runs about 260 um to its flops with no buffer, and keeps +127.8 ps at SS with the fakeram's fixed clock-to-output; a real table must keep its clock-to-output into 55 fF within that margin (design review, RF-1).
+Hold into the banks' inputs keeps +8.1 ps at FF against the fakeram's 50 ps hold; a real macro's hold at FF must not exceed that by more (design review, RF-2).
 
 Release 1.2: the compact derivative
 -----------------------------------
