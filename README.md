@@ -130,12 +130,14 @@ The test command, which CI runs, is `make ci`.
 | `make handoff-1.0.1` | the same from the frozen database, as release 1.0.1, in build/handoff_1.0.1 |
 | `make picture` | the layout picture in runs/, of the ECO's database |
 | `make cases` | regenerates the test cases from the reference model |
-| `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; the latency bounds; equivalence of the routed netlist with the RTL; for revision 1.1 the bench on the patched copy, the ECO through routing and its equivalence, the start and write order, and the bench's runs in four states and from random starts; the compact's placement with its floorplan check and the early sign-off) |
+| `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; the latency bounds; equivalence of the routed netlist with the RTL; for revision 1.1 the bench on the patched copy, the ECO through routing and its equivalence, the start and write order, and the bench's runs in four states and from random starts; the placements of the compact and of the 1.50 GHz grade, each with its floorplan check and the early sign-off) |
 | `make signoff` | rebuilds the frozen database, applies the revision 1.1 ECO, runs its own checks, the hand-off and its sign-off |
 | `make signoff-1.0.1` | the whole sign-off of the frozen database and every own check, as release 1.0.1 |
 | `make eco`, `make eco-checks`, `make eco-report` | the revision 1.1 ECO on the routed database, its own checks, and its changes and slack against the frozen database |
 | `make compact-flow`, `make compact-checks`, `make handoff-compact` | release 1.2's compact derivative under build/compact: its layout from revision 1.1's synthesized netlist with the settings of flow/compact.tcl, its own checks each with a refusal run, and its hand-off in build/handoff_compact |
 | `make signoff-compact` | the compact's layout, own checks, picture and sign-off on signoff/zamora_slm_compact.toml |
+| `make fast-checks`, `make handoff-fast` | the 1.50 GHz grade's own checks (floorplan, pins against release 1.1.1's abstract, scan shift, clock report, cell shares, equivalence with revision 1.1's RTL), each with a refusal run, and its hand-off in build/handoff_fast, read back against the record run's figures in runs/signoff_timing_fast.csv |
+| `make signoff-fast` | the grade's layout, own checks, picture and sign-off on signoff/zamora_slm_fast.toml |
 | `make race`, `make bench-four-state`, `make bench-random` | on revision 1.1's RTL: the order of a write and a slot start, and every sign-off bench run in four states and from three random starts and all ones |
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools that tools/README.rst lists with their versions (synthesis, layout, simulation and equivalence).
