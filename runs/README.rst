@@ -249,3 +249,13 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - not run
      - frozen, ECO and compact DEF and netlist those of release 1.2
      - check_fixes.rst
+   * - the 1.50 GHz grade's own checks and their refusal runs on ``fast-try4``, rebuilt by ``make fast-flow``, and its hand-off read back against ``fast-record``
+     - ce5e357
+     - own checks and hand-off
+     - +18.6
+     - 0
+     - +8.1
+     - as ``fast-try4``
+     - not run
+     - every check passed and every refusal failed as named
+     - fast_checks.rst
