@@ -1,10 +1,48 @@
 # Zamora-SLM
 
-Zamora-SLM is the sidelink channel-quality monitor of an NR V2X modem, one flat ASAP7 block (`zamora_slm`) clocked at 1.41 GHz.
+Zamora-SLM is the sidelink channel-quality monitor of an NR V2X modem, one flat ASAP7 block (`zamora_slm`) clocked at 1.41 GHz, with a 1.50 GHz grade (`zamora_slm_fast`) in the same outline.
 For each received slot it estimates every transmitting peer's channel from its PSSCH DMRS, resolves colliding claims, filters per-peer channel and link state in 35 SRAM macros, and reports a hypothetical BLER under 16 MCS hypotheses for up to 128 unicast peers.
 It has about 79,000 standard cells with four estimation lanes.
 
 ![Layout of zamora_slm](runs/zamora_slm.png)
+
+## Release 1.3
+
+Release 1.3 adds `zamora_slm_fast`, a 1.50 GHz grade of revision 1.1: a core clock of 666 ps (1.50 GHz) in place of 709 ps, in release 1.1.1's outline with every pin where release 1.1.1 has it, so that the chip can take either grade without a change to its floorplan.
+Its RTL, testbench, registers and `ID` are revision 1.1's; it is synthesized again at 666 ps and laid out again (doc/plan.rst, section 1.50 GHz grade; doc/integration.rst, section Release 1.3).
+Release 1.3 is commit 523ec4f.
+Its figures below are from the whole sign-off run `fast-record` (SIGNOFF PASS, 29 passed) and the own checks on the same layout; the release run `make -j3 signoff-fast signoff signoff-compact SIGNOFF_FLAGS=--release` from a fresh clone of 523ec4f had rebuilt every database byte for byte and passed every own check that had run, while the grade's hand-off and the three sign-off commands were still running when this was written.
+CI passed in a fresh clone of 523ec4f with an empty HOME in 2,123 s, beside the release run, including the grade's placement, floorplan check and early sign-off.
+
+![Layout of zamora_slm_fast](runs/zamora_slm_fast.png)
+
+The grade's targets are the specification's at 666 ps, with the limits' macro power for the drop at 1.50 GHz (4.3 mW and 2.2 mW).
+Figures are from run `fast-record` on commit 241e870, whose layout the release build rebuilt byte for byte: sign-off's report on signoff/zamora_slm_fast.toml, or an own check on the same layout (runs/fast_checks.rst).
+Release 1.1.1's are from its run `release-1.1.1`. Power, drop and SRAM path figures rest on the fakeram views and are estimates.
+
+| Target | Specification | 1.50 GHz grade (run `fast-record`) | Release 1.1.1 | Status |
+| --- | --- | --- | --- | --- |
+| core clock | 666 ps, setup at SS, hold at FF, both modes; 25 ps setup and 8 ps hold uncertainty | setup +18.6 ps, hold +8.1 ps (sign-off slack) | 709 ps: +14.5 ps, +6.9 ps | met |
+| divided and forwarded clock | 1,332 ps | timed in both modes with no exception that release 1.1.1 does not have (sign-off slack, exceptions) | 1,418 ps | met |
+| scan shift | 10 ns, 16 balanced chains, every flop shifted | setup +258 ps at SS; 16 chains, all 19,017 flops shifted (`make fast-scan`) | +352 ps | met |
+| port budgets | as the limits give, 43 ps less inside the block than at 709 ps | sign-off sdc, clocks and slack pass; hand-off read-back equal to sign-off (`make handoff-fast`); inputs on clk keep 39.4 ps at SS and 14.8 ps at FF | same budgets | met |
+| outline and pins | release 1.1.1's die, core, keep-out and feed points; every pin at release 1.1.1's position and layer | 337.446 by 225.720 um (76,168 um2); 410 signal pins equal to release 1.1.1's hand-off LEF (`make fast-pins`, `make fast-floorplan`) | same | met |
+| layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7 (sign-off routing) | same | met |
+| synthesized cells | about 82,000 | 78,286 (sign-off `synth_cells`) | 79,259 | met |
+| cell area | | 14,087 um2 (sign-off) | 14,137 um2 | |
+| SLVT cells | at most 35% | 12.3% of cells (`make fast-cell-shares`) | 15.5% | met |
+| hold buffers | under 7% of cell area | 0.89% (`make fast-cell-shares`) | 0.85% | met |
+| clock skew | 60 ps over flops and SRAM clock pins | 41.5 ps at SS, 34.1 ps at FF (`make fast-clock-report`) | 33.4 ps, 25.3 ps | met |
+| insertion delay | 380 ps, 450 ps on the divided clock | 322.0 ps and 302.3 ps at SS | 331.1 ps and 316.4 ps | met |
+| static IR drop | 3% per rail at SS, feed every 40 um per rail | VDD 1.42%, VSS 1.81% (sign-off ir) | 1.13%, 1.69% | met |
+| RE bank to lane input, channel-state loop | 4 and 7 cycles | 4 and 7 at most (`make eco-latency`, same RTL) | same | met |
+| report latency | 24,000 cycles | 21,241 cycles (sign-off goals) | 21,241 | met |
+| equivalence | routed netlist equal to the RTL it was synthesized from | proved (`make fast-equivalence`; sign-off equiv and rtl) | proved | met |
+| DRC and LVS | as release 1.1.1 | sign-off drc and lvs pass | pass | met |
+| wire length | | 734,752 um | 731,846 um | |
+| power | | 293.6 mW at SS | 273.6 mW | |
+
+Open in the grade (runs/fast_layout.rst, doc/design_review.rst rows RF-1 to RF-9): global route ends with 64 tracks of overflow, each on an edge with free tracks, along the keep-out; the peer-ID table's read data runs about 260 um unbuffered to its flops (+127.8 ps, an estimate on the fakeram view); hold into the banks' inputs is +8.1 ps against the fakeram's typical-only 50 ps hold; the flow reads input hold at FF better than sign-off, for a cause not found, which the grade covers with 10 ps more hold on those inputs.
 
 ## Release 1.2
 
