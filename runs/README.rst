@@ -239,6 +239,46 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 router markers
      - 1,542 s
      - release_1_2.rst
+   * - ``fast-trial``: revision 1.1 synthesized at 666 ps with the released settings, on release 1.1.1's floorplan and pins; sign-off ``slack`` and ``electrical`` only
+     - 3cc24cc (settings in the run record)
+     - GDS
+     - +9.6
+     - 0
+     - +8.7
+     - 53 on 51 edges, all with free tracks
+     - 0 router violations
+     - 91,428 cells, 17.2% SLVT (flow)
+     - fast_layout.rst
+   * - ``fast-try1`` to ``fast-try3``: synthesis at high effort; 10 ps more hold on the inputs on clk; hold pads on the ``tmr_tx_mask`` branches
+     - 3cc24cc (settings in the run record)
+     - GDS
+     - +15.2, +5.2, +9.8
+     - 0
+     - +0.8, +8.9, +8.3
+     - 70, 39 and 56 tracks, all with free tracks
+     - 0 router violations
+     - 88,139 to 88,214 cells
+     - fast_layout.rst
+   * - ``fast-try4``: and 15 ps of setup margin in repair; the layout of record, rebuilt by ``make fast-flow``
+     - 241e870
+     - GDS
+     - +18.6
+     - 0
+     - +8.1
+     - 64 on 63 edges, all with free tracks
+     - 0 router violations
+     - 88,733 cells, 12.4% SLVT (flow)
+     - fast_layout.rst
+   * - ``fast-record``: whole sign-off of ``fast-try4`` with ``--record``
+     - 241e870
+     - SIGNOFF PASS, 29 passed
+     - +18.6
+     - 0
+     - +8.1
+     - as ``fast-try4``
+     - 0 judged
+     - drop 1.42% and 1.81%, 293.6 mW (estimates)
+     - fast_layout.rst
    * - refusal runs of the own checks on the working build of release 1.2: the floorplan, scan shift and hand-off refusals and the floorplan check's summaries, each on its real input and on wrong ones; then ``make -j8 check-lef-bad handoff-sdc-bad`` in a fresh clone with an empty build folder
      - 7c54ebd
      - hand-off and refusal runs
