@@ -299,3 +299,23 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - not run
      - every check passed and every refusal failed as named
      - fast_checks.rst
+   * - ``release-1.3``: ``make -j3 signoff-fast signoff signoff-compact SIGNOFF_FLAGS=--release`` from a fresh clone, empty build folder; the grade's sign-off and hand-off refusals, and release 1.1.1's sign-off, run again by hand after an out-of-memory kill
+     - 523ec4f
+     - grade SIGNOFF PASS, 30 passed, with the release bars, record and goals; release 1.2 SIGNOFF PASS, 30 passed
+     - +18.6
+     - 0
+     - +8.1
+     - as ``fast-try4``
+     - 0 judged
+     - every database those of the records, byte for byte
+     - release_1_3.rst
+   * - CI in a fresh clone with an empty HOME (``bash .ci/run``), beside the release run
+     - 523ec4f
+     - routed, early and layout sign-off checks, the compact's and the grade's placement and early runs
+     - +14.5
+     - 0
+     - +6.85
+     - as above
+     - 0 router markers
+     - 2,123 s
+     - release_1_3.rst

@@ -55,12 +55,27 @@ The grade's two hand-off refusals were to run after its hand-off, and ran in a s
 Sign-off
 --------
 
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 895 s
+   PASS  ir           2 of 2 items passed, 2037 s
+   PASS  clocks       16 of 16 items passed, 2049 s
+   PASS  drc          3 of 3 items passed, 2858 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 146 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS zamora_slm_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lines left out are the grade's other 23 checks, each PASS.
+
+The figures of the grade's run: setup +18.6 ps, hold +8.1 ps, 78,286 synthesized cells, 14,087 um2 of cells, 734,752 um of wire, 293.63 mW, the same as ``fast-record``.
+
 The make started the compact's and release 1.1.1's sign-off commands while the grade's hand-off was still being written.
 With the two sign-offs and the hand-off's timing sessions running at once, the kernel's out-of-memory killer stopped release 1.1.1's sign-off (a 10.7 GB process) 12 minutes in, and make then started no further job and ended with status 2 after 6,577 s, once the compact's sign-off had finished.
 Three whole sign-offs do not fit in this machine's 47 GB beside the own checks; two did.
 
 - Release 1.2: ``signoff run signoff/zamora_slm_compact.toml -j 8 --release``, started by the make, gave ``SIGNOFF PASS zamora_slm_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with figures equal to release 1.2's (setup +16.4 ps, hold +7.0 ps, 273.31 mW).
-- The grade: the make had passed every other own check and the picture, so its sign-off command, ``signoff run signoff/zamora_slm_fast.toml -j 8 --release``, was started by hand in the same build, beside the compact's. Its verdict was not in when this record was written; the checks that had finished (lock to routing) all passed.
+- The grade: the make had passed every other own check and the picture, so its sign-off command, ``signoff run signoff/zamora_slm_fast.toml -j 8 --release``, was started by hand in the same build, beside the compact's. It gave ``SIGNOFF PASS zamora_slm_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` in 3,029 s, with the release bars, the goals (die area 76,168 um2 against 76,200, report latency 21,241 cycles against 24,000) and the record check (17 of 17 figures within the bounds of ``fast-record``'s rows) judged.
 - Release 1.1.1: its own checks and hand-off had passed in the make; its sign-off command was started again by hand in the same build after the compact's had finished. Its verdict was not in when this record was written.
 
 CI

@@ -11,16 +11,16 @@ It has about 79,000 standard cells with four estimation lanes.
 Release 1.3 adds `zamora_slm_fast`, a 1.50 GHz grade of revision 1.1: a core clock of 666 ps (1.50 GHz) in place of 709 ps, in release 1.1.1's outline with every pin where release 1.1.1 has it, so that the chip can take either grade without a change to its floorplan.
 Its RTL, testbench, registers and `ID` are revision 1.1's; it is synthesized again at 666 ps and laid out again (doc/plan.rst, section 1.50 GHz grade; doc/integration.rst, section Release 1.3).
 Release 1.3 is commit 523ec4f.
-Its figures below are from the whole sign-off run `fast-record` (SIGNOFF PASS, 29 passed) and the own checks on the same layout; the release run `make -j3 signoff-fast signoff signoff-compact SIGNOFF_FLAGS=--release` from a fresh clone of 523ec4f had rebuilt every database byte for byte and passed every own check that had run, while the grade's hand-off and the three sign-off commands were still running when this was written.
+In a fresh clone of it with an empty build folder, `make -j3 signoff-fast signoff signoff-compact SIGNOFF_FLAGS=--release` rebuilt every database byte for byte and passed every own check of the grade, release 1.1.1 and release 1.2; the grade's sign-off gave **SIGNOFF PASS** (30 passed) on signoff/zamora_slm_fast.toml with the release bars, its goals and its record judged, and release 1.2's gave SIGNOFF PASS (30 passed) (run `release-1.3`, runs/release_1_3.rst). Three sign-offs at once ran out of memory: release 1.1.1's was killed and started again alone, and the grade's sign-off command and its two hand-off refusals were started by hand in the same build, as the record says.
 CI passed in a fresh clone of 523ec4f with an empty HOME in 2,123 s, beside the release run, including the grade's placement, floorplan check and early sign-off.
 
 ![Layout of zamora_slm_fast](runs/zamora_slm_fast.png)
 
 The grade's targets are the specification's at 666 ps, with the limits' macro power for the drop at 1.50 GHz (4.3 mW and 2.2 mW).
-Figures are from run `fast-record` on commit 241e870, whose layout the release build rebuilt byte for byte: sign-off's report on signoff/zamora_slm_fast.toml, or an own check on the same layout (runs/fast_checks.rst).
+Figures are from run `release-1.3` on commit 523ec4f: sign-off's report on signoff/zamora_slm_fast.toml, or an own check in the same build; they equal the record run `fast-record`'s.
 Release 1.1.1's are from its run `release-1.1.1`. Power, drop and SRAM path figures rest on the fakeram views and are estimates.
 
-| Target | Specification | 1.50 GHz grade (run `fast-record`) | Release 1.1.1 | Status |
+| Target | Specification | 1.50 GHz grade (run `release-1.3`) | Release 1.1.1 | Status |
 | --- | --- | --- | --- | --- |
 | core clock | 666 ps, setup at SS, hold at FF, both modes; 25 ps setup and 8 ps hold uncertainty | setup +18.6 ps, hold +8.1 ps (sign-off slack) | 709 ps: +14.5 ps, +6.9 ps | met |
 | divided and forwarded clock | 1,332 ps | timed in both modes with no exception that release 1.1.1 does not have (sign-off slack, exceptions) | 1,418 ps | met |
