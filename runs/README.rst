@@ -301,7 +301,7 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - fast_checks.rst
    * - ``release-1.3``: ``make -j3 signoff-fast signoff signoff-compact SIGNOFF_FLAGS=--release`` from a fresh clone, empty build folder; the grade's sign-off and hand-off refusals, and release 1.1.1's sign-off, run again by hand after an out-of-memory kill
      - 523ec4f
-     - grade SIGNOFF PASS, 30 passed, with the release bars, record and goals; release 1.2 SIGNOFF PASS, 30 passed
+     - grade SIGNOFF PASS, 30 passed, with the release bars, record and goals; release 1.2 SIGNOFF PASS, 30 passed; release 1.1.1 SIGNOFF PASS, 31 passed
      - +18.6
      - 0
      - +8.1

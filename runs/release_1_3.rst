@@ -76,7 +76,7 @@ Three whole sign-offs do not fit in this machine's 47 GB beside the own checks; 
 
 - Release 1.2: ``signoff run signoff/zamora_slm_compact.toml -j 8 --release``, started by the make, gave ``SIGNOFF PASS zamora_slm_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with figures equal to release 1.2's (setup +16.4 ps, hold +7.0 ps, 273.31 mW).
 - The grade: the make had passed every other own check and the picture, so its sign-off command, ``signoff run signoff/zamora_slm_fast.toml -j 8 --release``, was started by hand in the same build, beside the compact's. It gave ``SIGNOFF PASS zamora_slm_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` in 3,029 s, with the release bars, the goals (die area 76,168 um2 against 76,200, report latency 21,241 cycles against 24,000) and the record check (17 of 17 figures within the bounds of ``fast-record``'s rows) judged.
-- Release 1.1.1: its own checks and hand-off had passed in the make; its sign-off command was started again by hand in the same build after the compact's had finished. Its verdict was not in when this record was written.
+- Release 1.1.1: its own checks and hand-off had passed in the make; its sign-off command was started again by hand in the same build after the compact's had finished. It gave ``SIGNOFF PASS zamora_slm_eco: 31 passed; not applicable: antenna, rebuilt, levels`` in 2,985 s, with ``frozen``, the goals and the record judged.
 
 CI
 --

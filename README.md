@@ -11,7 +11,7 @@ It has about 79,000 standard cells with four estimation lanes.
 Release 1.3 adds `zamora_slm_fast`, a 1.50 GHz grade of revision 1.1: a core clock of 666 ps (1.50 GHz) in place of 709 ps, in release 1.1.1's outline with every pin where release 1.1.1 has it, so that the chip can take either grade without a change to its floorplan.
 Its RTL, testbench, registers and `ID` are revision 1.1's; it is synthesized again at 666 ps and laid out again (doc/plan.rst, section 1.50 GHz grade; doc/integration.rst, section Release 1.3).
 Release 1.3 is commit 523ec4f.
-In a fresh clone of it with an empty build folder, `make -j3 signoff-fast signoff signoff-compact SIGNOFF_FLAGS=--release` rebuilt every database byte for byte and passed every own check of the grade, release 1.1.1 and release 1.2; the grade's sign-off gave **SIGNOFF PASS** (30 passed) on signoff/zamora_slm_fast.toml with the release bars, its goals and its record judged, and release 1.2's gave SIGNOFF PASS (30 passed) (run `release-1.3`, runs/release_1_3.rst). Three sign-offs at once ran out of memory: release 1.1.1's was killed and started again alone, and the grade's sign-off command and its two hand-off refusals were started by hand in the same build, as the record says.
+In a fresh clone of it with an empty build folder, `make -j3 signoff-fast signoff signoff-compact SIGNOFF_FLAGS=--release` rebuilt every database byte for byte and passed every own check of the grade, release 1.1.1 and release 1.2; the grade's sign-off gave **SIGNOFF PASS** (30 passed) on signoff/zamora_slm_fast.toml with the release bars, its goals and its record judged, release 1.2's gave SIGNOFF PASS (30 passed), and release 1.1.1's SIGNOFF PASS (31 passed) (run `release-1.3`, runs/release_1_3.rst). Three sign-offs at once ran out of memory: release 1.1.1's was killed and started again alone, and the grade's sign-off command and its two hand-off refusals were started by hand in the same build, as the record says.
 CI passed in a fresh clone of 523ec4f with an empty HOME in 2,123 s, beside the release run, including the grade's placement, floorplan check and early sign-off.
 
 ![Layout of zamora_slm_fast](runs/zamora_slm_fast.png)
