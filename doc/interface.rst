@@ -80,8 +80,9 @@ A slot is therefore ``120 * N_SUBCH`` beats (3,240 at 27 subchannels).
 
 - The beat with ``s_re_tlast`` ends the slot's RE data.
 - A beat with ``s_re_tuser`` restarts the beat count at 0 for a new slot.
+- The beat after ``s_re_tlast`` is beat 0 of the next slot, with or without ``s_re_tuser``.
 - Beats past ``120 * N_SUBCH`` are accepted and discarded.
-- The ingest maps beats with the ``n_subch`` currently in ``CONFIG``, so ``n_subch`` must not change while a slot's beats arrive.
+- The ingest maps a slot's beats with the ``n_subch`` of its first beat, and processing uses the value at the slot's start, so ``n_subch`` must not change from a slot's first RE beat until the slot starts.
 - If ``s_re_tlast`` arrives on a beat other than number ``120 * N_SUBCH - 1``, or ``s_re_tuser`` arrives on a beat other than the first, ``STATUS.re_framing`` is set and the slot's summary beat has its framing flag set. The slot is still processed. Places that the slot did not write hold older data.
 
 SCI link (valid/ready slave)
@@ -227,7 +228,7 @@ A skipped slot sends its summary beat alone.
    * - 15
      - claims overflowed
    * - 22:16
-     - dropped (peer, subchannel, port) claims of known peers
+     - dropped (peer, subchannel, port) claims of known peers, saturating at 127
    * - 23
      - RE framing error
    * - 31:24
@@ -251,8 +252,11 @@ AWPROT and ARPROT are not implemented.
 Address bits 1:0 are ignored.
 
 - One write and one read are handled at a time. A write address and its data are taken in the same cycle, once both are valid and no write response is waiting. A read address is taken when no read response is waiting.
+- A ready rises on the ``axil_clk`` edge that first sees its valid (both valids for a write), and the transfer is taken on the next ``axil_clk`` edge.
 - ``s_axil_wstrb`` selects the bytes written. A write to a read-only field or an unmapped address is ignored and answered OKAY. A read of an unmapped address returns 0 with OKAY.
-- A write to ``LINK_CMD`` is answered only when its link operation has finished. An operation waits for the current slot's processing to end, up to about 24,000 ``clk`` cycles.
+- A write to ``LINK_CMD`` is answered only when its link operation has finished. An operation waits for the current slot's processing to end, up to about 24,000 ``clk`` cycles while ``m_rpt_tready`` is high. A stalled report holds the operation, and every write behind it, for as long as it stalls. Reads go on.
+- Every write to ``LINK_CMD`` starts an operation, whatever ``s_axil_wstrb``. The fields of bytes not written keep their last value.
+- Reserved bits read 0.
 - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while either domain is in reset and while the core sweeps its memories.
 
 .. list-table::
@@ -272,7 +276,7 @@ Address bits 1:0 are ignored.
      - ``CONFIG``
      - RW
      - 0x0000_331B
-     - [4:0] ``n_subch``, subchannels in the band (values 0 and above 27 act as 27); [10:8] ``k_cs``, channel-state filter shift; [14:12] ``k_ps``, peer-state filter shift; [16] ``tx_loopback``, 1 turns the transmit-slot skip off (revision 1.1; reserved in revision 1.0, read as 0 and written without effect)
+     - [4:0] ``n_subch``, subchannels in the band (values 0 and above 27 act as 27 and read back as written); [10:8] ``k_cs``, channel-state filter shift; [14:12] ``k_ps``, peer-state filter shift; [16] ``tx_loopback``, 1 turns the transmit-slot skip off (revision 1.1; reserved in revision 1.0, read as 0 and written without effect)
    * - 0x08
      - ``STATUS``
      - RO, W1C
@@ -287,7 +291,7 @@ Address bits 1:0 are ignored.
      - ``LINK_CMD``
      - RW
      - 0
-     - Write: [6:0] ``peer``; [8] ``insert`` (1 insert, 0 remove). Read: the last command's fields, [16] ``done``, [17] ``failed`` (insert refused or remove not found), [31:24] ``place``
+     - Write: [6:0] ``peer``; [8] ``insert`` (1 insert, 0 remove). Read: the last command's fields, [16] ``done``, [17] ``failed`` (insert refused or remove not found), [31:24] ``place``. ``done``, ``failed`` and ``place`` read 0 from the write until the operation finishes, and ``place`` reads 0 after a failed operation
    * - 0x14
      - ``SLOTS``
      - RO
@@ -296,8 +300,10 @@ Address bits 1:0 are ignored.
 
 ``CONFIG`` is sampled when a slot's processing starts, so a write during a slot takes effect from the next slot.
 ``slot_busy`` is 1 from a slot's start to its summary beat.
-``link_busy`` is 1 from a ``LINK_CMD`` write to its response.
+``link_busy`` is 1 from a ``LINK_CMD`` write until ``s_axil_bvalid`` rises for it.
 The ``SLOTS`` counters are cleared by the core reset.
+An event while the register domain is in reset is not recorded in ``STATUS``.
+Where a clear and the event that sets a ``STATUS`` bit meet on one ``axil_clk`` edge, the bit stays set.
 
 Transmit loopback (revision 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,7 +338,7 @@ A slot's start is one ``clk`` cycle, the start cycle; a register changes on the 
    * - First access after the core reset
      - The AXI4-Lite ports accept again when ``STATUS.core_ready`` rises after the sweep. A read of ``CONFIG`` returns ``tx_loopback`` as it was before the reset; ``ID`` reads 0x5A53_4C02.
    * - First access after the register-domain reset
-     - The register reset ends 10 ``clk`` rising edges after the synchronized release (8 of stretch and 2 of delay), 12 after ``axil_rst_n`` rises, and the AXI4-Lite ports accept again from then if the core is ready. A read of ``CONFIG`` returns 0x0000_331B, so ``tx_loopback`` is 0; a write of 1 applies from the first slot whose start cycle begins at or after the write's edge.
+     - The register reset ends 10 ``clk`` rising edges after the synchronized release (8 of stretch and 2 of delay), 12 after ``axil_rst_n`` rises. If the core is ready, the first address is then taken on the second ``axil_clk`` edge at the earliest, 15 or 16 ``clk`` edges after ``axil_rst_n`` rises with the ``axil_clk`` phase. A read of ``CONFIG`` returns 0x0000_331B, so ``tx_loopback`` is 0; a write of 1 applies from the first slot whose start cycle begins at or after the write's edge.
 
 Revision 1.0 has no ``tx_loopback``: bit 16 of ``CONFIG`` is reserved, reads 0 and ignores writes, and ``ID`` reads 0x5A53_4C01.
 Software tells the revisions apart by ``ID`` and should write 0 to reserved bits, since in revision 1.1 a write of ``CONFIG`` with bit 16 set and ``s_axil_wstrb[2]`` high turns the skip off.
@@ -351,7 +357,7 @@ A link (``src_id``, ``dst_id``) hashes to place ``h = src_id ^ dst_id[7:0] ^ dst
 - The block does not check that peer indices are unique. Two links with one peer index update the same state.
 
 Link operations and lookups never meet on the table, because an operation executes only while no slot is being processed, and a slot does not start while an operation executes.
-Where a ``LINK_CMD`` write and a slot's start become possible in the same cycle, the link operation goes first.
+A ``LINK_CMD`` write taken on an ``axil_clk`` edge goes before a slot whose start cycle begins on the next ``axil_clk`` edge or later. A slot whose start cycle begins earlier goes first, and the operation waits for it.
 
 Reset behaviour
 ---------------
@@ -360,14 +366,15 @@ No port accepts a transfer while the logic behind it is in reset.
 
 Core reset (``rst_n`` low):
 
-- ``s_re_tready``, ``sci_ready`` and ``m_rpt_tvalid`` are low. ``tmr_slot`` is ignored.
+- ``s_re_tready``, ``sci_ready`` and ``m_rpt_tvalid`` are low.
+- ``tmr_slot`` is ignored while ``STATUS.core_ready`` is 0.
 - After release the core clears all 18 state banks and the peer-ID table, one address a cycle, 256 cycles. ``STATUS.core_ready`` then rises and the core ports accept transfers.
 - Any slot in progress is lost. Its report stops where it was, without a summary beat.
-- The register domain holds off new AXI4-Lite transfers while the core is in reset or sweeping. A ``LINK_CMD`` write waiting for its operation is answered with SLVERR, and ``STATUS.link_abandoned`` is set. Register contents are kept, ``CONFIG.tx_loopback`` included.
+- The register domain holds off new AXI4-Lite transfers while the core is in reset or sweeping. A ``LINK_CMD`` write waiting for its operation is answered with SLVERR, including one whose operation had finished but whose response had not been given when the core logic entered reset, and ``STATUS.link_abandoned`` is set. Register contents are kept, ``CONFIG.tx_loopback`` included.
 
 Register-domain reset (``axil_rst_n`` low):
 
-- All AXI4-Lite ready and valid outputs are low, and registers return to their reset values (``CONFIG.tx_loopback`` to 0, see Transmit loopback).
+- All AXI4-Lite ready and valid outputs are low, and registers return to their reset values (``CONFIG.tx_loopback`` to 0, see Transmit loopback), except ``SLOTS``, which counts in the core and keeps its value.
 - A link operation that the core has started is completed, and its response is discarded. One that it has not started is cancelled.
 - The core keeps processing, with the configuration that it sampled at the slot's start.
 
