@@ -86,7 +86,7 @@ The assertions named above are in the RTL and hold in those runs.
 The four-state reset check (``make xcheck``) passes, and fails as it should on the planted fault ``tests/faults/report_tvalid_reset.patch``.
 The planted faults ``state_spacing_three.patch`` (the rule that R2-1 broke) and ``collision_pairwise.patch`` (the pairwise rule of DR-4) each fail the bench in sign-off's fault check.
 DR-6 is closed by the routed layout: slow-corner setup slack is +19.0 ps with OCV and uncertainty in sign-off.
-DR-7 is closed at 4 lanes with 21,241 cycles of 24,000. The requirements accept 2 lanes, which cannot meet the bound; this conflict stays recorded here.
+DR-7 is closed at 4 lanes with 21,293 cycles of 24,000 on the workload run, whose slots include the worst case with drops and slots whose claims all collide (Zamora-SLM plan, Latency). The requirements accept 2 lanes, which cannot meet the bound; this conflict stays recorded here.
 
 Revision 1.1
 ------------

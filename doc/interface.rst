@@ -270,8 +270,8 @@ Address bits 1:0 are ignored.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5A53_4C02
-     - Block identity and version: 0x5A53_4C02 in revision 1.1 (0x5A53_4C01 in revision 1.0)
+     - 0x5A53_4C03
+     - Block identity and version: 0x5A53_4C03 in revision 1.2 (0x5A53_4C02 in revision 1.1, 0x5A53_4C01 in revision 1.0)
    * - 0x04
      - ``CONFIG``
      - RW
@@ -336,7 +336,7 @@ A slot's start is one ``clk`` cycle, the start cycle; a register changes on the 
    * - Both resets together
      - ``tx_loopback`` is 0 once ``axil_clk`` runs again (the register domain sees at least 4 of its edges in reset), before the sweep ends, so no slot uses a value from before the reset. At power-up it is 0.
    * - First access after the core reset
-     - The AXI4-Lite ports accept again when ``STATUS.core_ready`` rises after the sweep. A read of ``CONFIG`` returns ``tx_loopback`` as it was before the reset; ``ID`` reads 0x5A53_4C02.
+     - The AXI4-Lite ports accept again when ``STATUS.core_ready`` rises after the sweep. A read of ``CONFIG`` returns ``tx_loopback`` as it was before the reset.
    * - First access after the register-domain reset
      - The register reset ends 10 ``clk`` rising edges after the synchronized release (8 of stretch and 2 of delay), 12 after ``axil_rst_n`` rises. If the core is ready, the first address is then taken on the second ``axil_clk`` edge at the earliest, 15 or 16 ``clk`` edges after ``axil_rst_n`` rises with the ``axil_clk`` phase. A read of ``CONFIG`` returns 0x0000_331B, so ``tx_loopback`` is 0; a write of 1 applies from the first slot whose start cycle begins at or after the write's edge.
 
@@ -366,7 +366,7 @@ No port accepts a transfer while the logic behind it is in reset.
 
 Core reset (``rst_n`` low):
 
-- ``s_re_tready``, ``sci_ready`` and ``m_rpt_tvalid`` are low.
+- ``rst_n`` passes two synchronizer flops and two delay flops on ``clk``, so the core logic is in reset from the fifth ``clk`` rising edge after ``rst_n`` falls (one edge later if the synchronizer takes the fall an edge late). ``s_re_tready`` and ``sci_ready`` fall on the third edge, so the core ports take nothing from the fourth, and ``m_rpt_tvalid`` falls on the fifth. All three stay low until the sweep ends.
 - ``tmr_slot`` is ignored while ``STATUS.core_ready`` is 0.
 - After release the core clears all 18 state banks and the peer-ID table, one address a cycle, 256 cycles. ``STATUS.core_ready`` then rises and the core ports accept transfers.
 - Any slot in progress is lost. Its report stops where it was, without a summary beat.

@@ -193,7 +193,7 @@ A job result updates its channel-state word (peer, sc) and its peer-state words 
 ``norm16(a, b)`` scales a complex value to 16 bits: with ``e`` the bit length of ``max(|a|, |b|)`` (0 for 0), ``sh = max(0, e - 15)`` and the result is ``(a >> sh, b >> sh)``.
 
 - A job: ``(tr, ti) = norm16(Tr, Ti)`` and ``(fr, fi) = norm16(Fr, Fi)``. If ``estimates`` is 0 the four fields take these values, otherwise ``tr_f += (tr - tr_f) >> k_ps`` and the others alike. ``estimates`` counts up.
-- A drop: ``drops`` counts up. A drop touches only bank 1.
+- A drop update adds its number of dropped pairs to ``drops``, saturating. A drop touches only bank 1.
 
 Job results are applied in job order, because the filters do not commute.
 Drops may be applied in any order.
@@ -230,7 +230,7 @@ Job order and collisions
 - A claim covers subchannels ``first_subch`` to ``first_subch + num_subch - 1`` below ``n_subch`` on each port of its mask.
 - ``owners[sc][port]`` counts the claims that cover (sc, port).
 - Jobs are made for each claim whose link is in the table, for each subchannel of it in increasing order, and for port 0 before port 1, wherever ``owners`` is 1. This is the job order.
-- A drop is counted for each such claim, subchannel and port where ``owners`` is 2 or more.
+- A drop is counted for each such claim, subchannel and port where ``owners`` is 2 or more. A claim's drops on one port go to the state update as one update with their number, since they all count in the same word.
 
 Clocks, resets and modes
 ------------------------
@@ -257,7 +257,8 @@ Clocks, resets and modes
 
 - The divider is an ICG whose enable toggles every ``clk`` cycle, so ``clk_div2`` rises on every other ``clk`` edge and is high for the high phase of that ``clk`` cycle (354 ps). Its test enable is ``test_mode``, which makes ``clk_div2`` equal to ``clk`` for scan without a clock multiplexer.
 - The clocks are related and none is asynchronous. Paths between ``clk`` and ``clk_div2`` are timed at the fast period with no exception.
-- ``rst_n`` and ``axil_rst_n`` are each synchronized by two flops on ``clk``. The logic behind uses synchronous reset, since no ASAP7 scan flop has an asynchronous reset.
+- ``rst_n`` and ``axil_rst_n`` are each synchronized by two flops on ``clk``, and two more delay each reset to its logic. The logic behind uses synchronous reset, since no ASAP7 scan flop has an asynchronous reset.
+- The readies of every port fall from the synchronized reset, two cycles before the logic behind them is reset, so that no port takes a transfer on the edge that resets its logic.
 - The divider toggle is held only while both synchronized resets are asserted. The register-domain reset is made in the ``clk`` domain from the synchronized ``axil_rst_n`` and held for 8 ``clk`` cycles after the divider starts, so the register domain always sees at least 4 ``clk_div2`` edges of reset.
 - Mode ``func``: ``scan_en = 0`` and ``test_mode = 0`` by case analysis. Mode ``shift``: ``scan_en = 1``, ``test_mode = 1`` and ``clk`` at 10 ns.
 - Clock gates. Each lane and the SINR engine sit behind a ``zslm_clock_gate`` (ICG) whose test enable is ``scan_en``.
@@ -290,15 +291,41 @@ Latency
 -------
 
 The bound is 24,000 cycles from a slot's last RE beat to its summary beat, for a slot that can start at its last RE beat.
-The worst case has 27 subchannels of 10 PRBs, two peers separated by DMRS port on every subchannel (54 jobs), 64 claims and 128 active peers:
+A slot's time is the sum of its phases:
 
 - lookup and collision resolution: up to 8 table reads a claim, about 560 cycles for 64 claims, overlapped with job dispatch after the first claims
-- estimation: 54 jobs on 4 lanes is 14 rounds of 480 read cycles plus set-up (9 + subchannel cycles) and a drain of about 25 cycles, about 7,300 cycles
+- estimation: ``J`` jobs on ``N_LANES`` lanes take ``ceil(J / N_LANES)`` rounds of 480 read cycles plus set-up (9 + subchannel cycles), and the drain takes about 25 cycles. 54 jobs on 4 lanes is 14 rounds, about 7,300 cycles
+- drops: a claim's drops on one port are one update of one counter word, so a slot makes at most 128 drop updates. The walk emits them beside the claim's jobs, and each holds the state update's entry for about 2 cycles, so together they cost tens of cycles and no lane round
 - state update: pipelined behind the lanes, a few hundred cycles after the last job
 - SINR and report: 128 peers at 108 cycles is 13,824 cycles, and the 8-beat records leave the report stream idle most of the time
 
-The workload run measures 21,241 cycles at 4 lanes (bench run ``+case=workload``), which leaves about 2,700 cycles.
-At 3 lanes the estimate is about 23,700 cycles, so 3 stays the floor.
+The estimation rounds dominate what varies, so the worst case has the most jobs.
+With 27 subchannels of 10 PRBs there are at most 54 jobs, one for each (subchannel, port) pair with one claimant, and then no pair is dropped.
+A slot with drops has at most 53 jobs, which take as many rounds as 54 at 4 lanes and at 3. Its worst case has 53 pairs of one claimant each and 11 claims on the last pair, listed first so that their drops come ahead of the first job: 64 claims, 11 drops and 128 active peers.
+A slot whose claims collide on every pair has few jobs and finishes sooner, whatever its number of drops.
+
+The workload run (bench run ``+case=workload``) carries these slots (runs, Revision 1.2). Measured from the last RE beat to the summary beat, at 4 lanes and with ``N_LANES`` set to 3 in a copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - 4 lanes
+     - 3 lanes
+   * - 54 jobs, no drop (two slots)
+     - 21,241
+     - 23,352
+   * - 53 jobs, 11 drops
+     - 21,293
+     - 23,395
+   * - 64 claims on both ports of every subchannel: no job, 3,456 drops
+     - 14,433
+     - 14,433
+   * - 27 jobs on port 1000, 63 claims on port 1001: 1,701 drops
+     - 17,600
+     - 18,640
+
+At 4 lanes the worst slot leaves 2,707 cycles of the bound, and at 3 lanes 605, so 3 stays the floor.
 
 Timing plan
 -----------
@@ -926,3 +953,26 @@ The neighbours' share of each path is the limits' budget, and the block keeps it
 The integration notes give the grade's margins from its hand-off read-back.
 
 The layout of record is ``fast-try4``'s, rebuilt by ``make fast-flow`` (runs, 1.50 GHz layout).
+
+Revision 1.2
+------------
+
+Revision 1.2 mends two faults of revision 1.1 at the ports, with no new function.
+
+- No port may accept a transfer while the logic behind it is in reset. The core's readies fall with the core reset, on the edge that resets the ingest and the SCI intake, so the RE beat and SCI word taken on that edge are lost.
+- A slot's report must complete within 24,000 cycles of its last RE beat. Each dropped (peer, subchannel, port) was its own read-modify-write of the peer's counter word, so a slot whose claims collide on every subchannel took up to 30,288 cycles at 3 lanes.
+
+The change is a further patch, ``eco/rev_1_2.patch``, which make applies to the copy after ``eco/rev_1_1.patch``. The frozen RTL and the revision 1.1 patch stay as they are.
+Its logic is laid out anew for every delivered layout, each from the floorplan on.
+The drop counting adds 680 synthesized cells (79,939 against 79,259) and 25 flops in the scheduler and the state update. A functional ECO on release 1.1.1's routed database would have to copy them in cone by cone among placed logic, so that database is no longer delivered.
+
+RTL change
+~~~~~~~~~~
+
+- ``zslm_clocks``: the output ``core_hold``, the inverted output of the core reset synchronizer. It is high two cycles before ``core_rst`` acts, as ``transfer_hold`` is for the register slave.
+- ``zslm_scheduler``: ``accept_enable`` (the ingest's ready) and the next value of ``sci_ready_q`` are gated by ``!core_hold``. Both readies are registered, so they fall on the third ``clk`` edge after ``rst_n`` falls, and the core logic is reset on the fifth.
+- ``zslm_scheduler``: the job walk emits a claim's drops as one update per port, port 0 first, carrying the number of the claim's dropped subchannels on that port (``drop_amount``, 1 to 27), counted by an adder tree from the walk's pair mask. The summary's 7-bit drop count adds the same number and saturates at 127.
+- ``zslm_state_update``: the update's number is carried to the counters' cycle, and ``drops`` adds it, saturating at 65,535.
+- ``zslm_regs``: ``BLOCK_ID`` becomes 0x5A53_4C03, so that software can tell the revision from revision 1.1.
+- The reports and registers are those of revision 1.1 but for ``ID``, since drops may be applied in any order and the saturating sum equals the count of single drops.
+- The block gets 25 registers more, 19,042 in all.
