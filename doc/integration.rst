@@ -477,11 +477,11 @@ Resets
      - Requirement
    * - ``rst_n``
      - core (``clk``)
-     - asynchronous, active low; two synchronizer flops on ``clk``, then synchronous reset
+     - asynchronous, active low; two synchronizer flops and two delay flops on ``clk``, then synchronous reset. The core ports take nothing from the fourth ``clk`` edge after the fall, and the core logic is in reset from the fifth
      - low for at least 8 ``clk`` cycles with ``clk`` running
    * - ``axil_rst_n``
      - register slave (``axil_clk``)
-     - asynchronous, active low; two synchronizer flops on ``clk``, stretched so that the register domain sees at least 4 ``axil_clk`` edges of reset
+     - asynchronous, active low; two synchronizer flops and two delay flops on ``clk``, stretched so that the register domain sees at least 4 ``axil_clk`` edges of reset
      - low for at least 8 ``clk`` cycles with ``clk`` running
 
 No scan flop of ASAP7 has an asynchronous reset, so the logic behind the synchronizers resets synchronously. The constraints bound each reset input to its synchronizer at one ``clk`` period, and check no hold on it, since it may change at any time.
