@@ -5,14 +5,12 @@ FLOW = $(BUILD)/flow
 SUMS = $(FLOW)/sums
 VIEWS = $(BUILD)/views
 
-# The revision 1.1 ECO's folders.
+# The patched copy's folders.
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
 ECO_SYNTH = $(ECO)/synth
-ECO_FLOW = $(ECO)/flow
 ECO_SUMS = $(ECO)/sums
 ECO_CHECKS = $(ECO)/checks
-ECO_REPORTS = $(ECO)/reports
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl model tb tests design.json
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
@@ -65,7 +63,7 @@ take_sum = $(shell set -e; $(if $(dry_run),test -e $(1) || exit 0;) mkdir -p $(d
 $(SUMS)/%.sum: FORCE
 	+$(call take_sum,/$*,md5sum /$*)
 
-# The ECO keeps sums of its own, so that it never asks make to rebuild the frozen stages.
+# The patched copy keeps sums of its own, so that it never asks make to rebuild the frozen stages.
 eco_sum = $(ECO_SUMS)$(abspath $(1)).sum
 eco_sums = $(foreach file,$(1),$(call eco_sum,$(file)))
 
@@ -184,15 +182,15 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 
 # HAND-OFF
 # The views that chip integration takes, gathered in one folder from one routed
-# database: make handoff takes release 1.1's, from the ECO's database, and make
-# handoff-1.0.1 release 1.0.1's, from the frozen one. The database's sums are
-# taken first and checked last, so that a flow run in between fails the
-# hand-off. make handoff brings the ECO's database up to date first; the recipe
-# then writes the views and clock reports by their commands and calls no make
-# target that has the database among its prerequisites, since a sub-make that
-# judged it again remade the ECO's database during a release run (its SPEF and
-# GDS then differed in their dates, and the closing check refused them). The
-# read-back compares with the figures of the same database's sign-off run.
+# database: make handoff takes the standard grade's, and make handoff-1.0.1
+# release 1.0.1's, from the frozen database. The database's sums are taken
+# first and checked last, so that a flow run in between fails the hand-off.
+# Each hand-off brings its database up to date first; the recipe then writes
+# the views and clock reports by their commands and calls no make target that
+# has the database among its prerequisites, since a sub-make that judged it
+# again remade a database during a release run (its SPEF and GDS then differed
+# in their dates, and the closing check refused them). The read-back compares
+# with the figures of the same database's sign-off run.
 # The database's sums go into the hand-off folder last, as database.md5, once
 # they are found unchanged. That file is the target of each hand-off's rule, so
 # that a hand-off is redone when its database or a file that it reads changes,
@@ -229,15 +227,12 @@ define handoff_recipe
 endef
 
 # Each hand-off's rule names its folders in full, since the sub-make in
-# signoff-1.0.1 sets HANDOFF and HANDOFF_CHECK to release 1.0.1's.
-HANDOFF_ECO = $(BUILD)/handoff
+# signoff-1.0.1 sets HANDOFF and HANDOFF_CHECK to release 1.0.1's. The
+# standard grade's hand-off (make handoff) has its rule with that grade's layout.
+HANDOFF_STD = $(BUILD)/handoff
 HANDOFF_1_0_1 = $(BUILD)/handoff_1.0.1
 READBACK = $(BUILD)/handoff_check
-HANDOFF = $(HANDOFF_ECO)
-
-handoff: $(HANDOFF_ECO)/database.md5
-$(HANDOFF_ECO)/database.md5: $(call eco_sums,$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.spef $(handoff_inputs) runs/signoff_timing_eco.csv)
-	$(call handoff_recipe,$(ECO_FLOW),$(ECO)/views,$(ECO_REPORTS),$(HANDOFF_ECO),$(READBACK),runs/signoff_timing_eco.csv)
+HANDOFF = $(HANDOFF_STD)
 
 handoff-1.0.1: $(HANDOFF_1_0_1)/database.md5
 $(HANDOFF_1_0_1)/database.md5: $(call sums,$(FLOW)/final.odb $(FLOW)/final.spef $(handoff_inputs) runs/signoff_timing.csv)
@@ -296,13 +291,6 @@ check-floorplan-bad: $(FLOW)/place.odb
 	  { grep '^FAIL' $(floorplan_bad)/failures.log; echo "check-floorplan-bad: the check did not fail on exactly the keep-out blockage and $$macro ($$verdict failures)"; exit 1; }; \
 	grep '^FAIL' $(floorplan_bad)/failures.log; echo "check-floorplan-bad: the missing blockage and the turned macro were refused, and nothing else"
 
-# PICTURE
-# The picture in runs/ is of release 1.1's layout, the ECO's database.
-picture: runs/$(DESIGN).png
-runs/$(DESIGN).png: $(call eco_sums,$(ECO_FLOW)/final.odb flow/picture.tcl)
-	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(ECO_FLOW) PICTURE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1
-
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW) $(VIEWS)
 
@@ -340,34 +328,29 @@ ci:
 	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-parts: ci-function ci-early check-floorplan check-floorplan-bad xcheck xcheck-bad latency latency-bad ci-layout equivalence \
-  ci-eco-function eco-equivalence race race-bad bench-four-state bench-random ci-compact ci-fast
+  ci-std-function race race-bad bench-four-state bench-random ci-std ci-compact ci-fast
 
-# The revision 1.1 ECO: its sign-off configuration and checks.
-ECO_SIGNOFF_CONFIG = signoff/zamora_slm_eco.toml
+# The function checks of the patched copy, which every delivered layout shares.
+ci-std-function: eco-source
+	signoff run $(STD_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_std_function -j $(SIGNOFF_CORES)
 
-ci-eco-function: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_function -j $(SIGNOFF_CORES)
-
-# make signoff rebuilds the frozen database, applies the ECO and signs off the
-# result; make signoff-1.0.1 signs off the frozen database as release 1.0.1.
-signoff: flow eco eco-checks picture
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
+# make signoff (with the standard grade's layout) signs off the standard grade;
+# make signoff-1.0.1 signs off the frozen database as release 1.0.1.
 signoff-1.0.1: flow clock-report clock-report-bad cell-shares cell-shares-bad scan-sim scan-sim-bad xcheck xcheck-bad latency latency-bad equivalence equivalence-bad handoff-1.0.1
 	@$(MAKE) --no-print-directory HANDOFF=$(HANDOFF_1_0_1) HANDOFF_CHECK=$(READBACK)_1.0.1 SIGNOFF_TIMING=runs/signoff_timing.csv handoff-sdc-bad check-lef-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-.PHONY: cases ci ci-parts ci-early ci-function ci-layout ci-eco-function signoff signoff-1.0.1 handoff
+.PHONY: cases ci ci-parts ci-early ci-function ci-layout ci-std-function signoff signoff-1.0.1 handoff
 
 include tools/checks.mk
 include scripts/reports.mk
 
-# REVISION 1.1 ECO
-# The frozen database stays as make builds it. The ECO patches a copy of the
-# sources, synthesizes that copy for comparison and equivalence, and edits the
-# routed database in place of a new layout run.
+# PATCHED COPY
+# The frozen database stays as make builds it. The revisions after it patch a
+# copy of the sources in build/eco/src (eco/rev_1_1.patch, then
+# eco/rev_1_2.patch), and that copy is synthesized for the delivered layouts.
 
-.PHONY: eco eco-source eco-synth eco-equivalence eco-scan eco-floorplan eco-report eco-timing eco-xcheck eco-latency eco-clock-report eco-cell-shares eco-views eco-checks
+.PHONY: eco-source eco-synth eco-xcheck eco-latency
 
 # PATCHED SOURCES
 # A patch must apply exactly: any fuzz, offset or reject stops the target. The
@@ -395,8 +378,8 @@ $(ECO_SRC)/patches.md5: $(ECO_SUMS)/patch_list.sum $(call eco_sums,$(ECO_PATCHES
 	@echo "eco-source: $(words $(ECO_PATCHES)) patch(es) applied in $(ECO_SRC)"
 
 # RESYNTHESIS
-# The frozen synthesis script on the patched RTL. Its netlist is the ECO's
-# synthesized netlist for sign-off, and its stages give the equivalence hints.
+# The frozen synthesis script on the patched RTL. The standard grade and the
+# compact lay out its netlist, and its stages give their equivalence hints.
 eco-synth: $(ECO_NETLIST)
 $(call eco_sums,$(ECO_RTL)): $(ECO_SRC)/patches.md5
 $(ECO_NETLIST): $(call eco_sums,$(ECO_RTL) $(wildcard rtl/*.svh) $(SDC) tools/synth.tcl tools/tools.mk flow/config.tcl)
@@ -406,60 +389,7 @@ $(ECO_NETLIST): $(call eco_sums,$(ECO_RTL) $(wildcard rtl/*.svh) $(SDC) tools/sy
 	SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL)" $(SYNTHESIZE) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH)/synth.log; exit 1; }; \
 	echo "eco-synth: $$(( $$(date +%s) - start )) s" | tee $(ECO_SYNTH)/synth.time
 
-# ECO ON THE ROUTED DATABASE
-# flow/eco.tcl reads the frozen final database and writes the ECO's database,
-# DEF, netlist and GDS. The SPEF is extracted from its DEF as for the frozen flow.
-eco: $(ECO_FLOW)/final.spef
-$(call eco_sum,$(FLOW)/final.odb): $(FLOW)/final.odb
-$(ECO_SUMS)/settings.%.sum: FORCE
-	+$(call take_sum,flow/config.tcl,$(section_sum))
-
-$(ECO_FLOW)/final.odb: $(call eco_sums,$(FLOW)/final.odb $(common) flow/eco.tcl flow/gds_merge.py) $(ECO_SUMS)/settings.eco.sum
-	@test -f $(FLOW)/final.odb || { echo "eco: no $(FLOW)/final.odb; build the frozen flow first"; exit 1; }
-	@mkdir -p $(ECO_FLOW)/logs
-	@echo "eco: started"
-	@start=$$(date +%s); \
-	FLOW_BUILD=$(ECO_FLOW) ECO_START=$(FLOW)/final.odb $(LAYOUT) flow/eco.tcl > $(ECO_FLOW)/logs/eco.log 2>&1 || \
-	  { tail -30 $(ECO_FLOW)/logs/eco.log; echo "eco: failed, see $(ECO_FLOW)/logs/eco.log"; exit 1; }; \
-	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/logs/eco.time
-
-$(ECO_FLOW)/final.spef: $(call eco_sums,$(ECO_FLOW)/final.odb flow/extract.tcl) $(ECO_SUMS)/settings.eco.sum
-	@echo "eco extract: started"
-	@start=$$(date +%s); \
-	FLOW_BUILD=$(ECO_FLOW) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $(ECO_FLOW)/logs/extract.log 2>&1 || \
-	  { tail -20 $(ECO_FLOW)/logs/extract.log; echo "eco extract: failed, see $(ECO_FLOW)/logs/extract.log"; exit 1; }; \
-	echo "eco extract: $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/logs/extract.time
-
-# The hand-off's abstract and timing views of the ECO's database, each corner
-# in a session of its own, as for the frozen database.
-eco-views: $(ECO)/views/$(DESIGN).lef $(ECO)/views/$(DESIGN)_slow.lib $(ECO)/views/$(DESIGN)_fast.lib
-$(call eco_sum,$(ECO_FLOW)/final.odb): $(ECO_FLOW)/final.odb
-$(call eco_sum,$(ECO_FLOW)/final.spef): $(ECO_FLOW)/final.spef
-$(ECO)/views/$(DESIGN)_%.lib: $(call eco_sums,$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.spef $(common) flow/views.tcl) $(SUMS)/settings.views.sum
-	@mkdir -p $(ECO)/views $(ECO_FLOW)/logs
-	@FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=$* VIEW_DIR=$(ECO)/views $(LAYOUT) flow/views.tcl > $(ECO_FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/views_$*.log; exit 1; }
-	@echo "eco-views: $@"
-$(ECO)/views/$(DESIGN).lef: $(ECO)/views/$(DESIGN)_slow.lib
-
-# ECO CHECKS
-# Equivalence of the ECO's netlist with the patched RTL, hinted by the
-# resynthesis, and the scan shift and floorplan checks on the ECO's layout.
-eco-equivalence: DESIGN_FILES := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
-eco-equivalence: EQUIVALENCE_STAGES = $(ECO_SYNTH)/stages
-eco-equivalence: $(ECO_NETLIST) $(ECO_FLOW)/final.odb
-	@test -f $(ECO_FLOW)/final.v || { echo "eco-equivalence: no $(ECO_FLOW)/final.v; run make eco first"; exit 1; }
-	@$(call equivalence_run,$(ECO_FLOW)/final.v,$(shell readlink -f $(BUILD))/eco/checks/equivalence); \
-	if [ $$status -ne 0 ]; then echo "eco-equivalence: FAILED, see $(ECO_CHECKS)/equivalence/run.log"; exit 1; fi; echo "eco-equivalence: passed"
-
-eco-scan: $(CHECKS)/models/cells.v $(ECO_FLOW)/final.odb
-	@test -f $(ECO_FLOW)/final.v || { echo "eco-scan: no $(ECO_FLOW)/final.v; run make eco first"; exit 1; }
-	@$(call scan_run,$(ECO_FLOW)/final.v,$(ECO_CHECKS)/scan); \
-	if [ $$status -ne 0 ]; then echo "eco-scan: FAILED, see $(ECO_CHECKS)/scan"; exit 1; fi; echo "eco-scan: passed"
-
-eco-floorplan: $(ECO_FLOW)/final.odb
-	@test -f $(ECO_FLOW)/final.def || { echo "eco-floorplan: no $(ECO_FLOW)/final.def; run make eco first"; exit 1; }
-	$(call floorplan_check,$(ECO_FLOW)/final.def,FLOORPLAN_RECORD=$(FLOW)/reports/floorplan_sizes.txt)
-
+# RTL CHECKS
 # The four-state reset check and the latency bounds on the patched RTL, with
 # the copy's benches and cases.
 eco-xcheck: BENCH_DIR = $(ECO_SRC)/tb
@@ -477,38 +407,6 @@ eco-latency: eco-source
 	    echo "eco-latency ($$name): $$(grep '^LATENCY PASS' $(ECO_CHECKS)/latency/$$name.log | sed 's/^LATENCY PASS //')"; \
 	  else grep -m 3 "LATENCY FAIL\|BENCH FAIL" $(ECO_CHECKS)/latency/$$name.log; echo "eco-latency: FAILED, see $(ECO_CHECKS)/latency/$$name.log"; exit 1; fi; \
 	done
-
-# The clock report and the cell shares of the ECO's layout.
-eco-clock-report: $(ECO_FLOW)/final.spef
-	@$(call clock_report_run,$(ECO_FLOW)/final.def,$(ECO_FLOW)/final.spef,$(ECO_REPORTS)); exit $$status
-
-eco-cell-shares: $(ECO_FLOW)/final.odb
-	@$(call cell_shares_run,$(ECO_FLOW)/final.def,$(ECO_REPORTS)); exit $$status
-
-# The hand-off from the ECO's database (make handoff) carries the clock report
-# and the read-back of its SDCs; the refusal targets wait for that hand-off.
-ECO_CHECK_TARGETS = eco-equivalence eco-scan eco-floorplan eco-xcheck eco-latency race race-bad bench-four-state bench-random eco-cell-shares handoff handoff-sdc-bad check-lef-bad
-eco-checks: $(ECO_CHECK_TARGETS)
-
-# ECO FIGURES
-# Slack of the paths that the ECO touches, before and after, at each corner in
-# a session of its own, and the cells and nets that differ between the DEFs.
-eco-report: eco-timing
-	@mkdir -p $(ECO_REPORTS)
-	$(CHECK_PYTHON) scripts/eco_changes.py $(FLOW)/final.def $(ECO_FLOW)/final.def | tee $(ECO_REPORTS)/changes.txt
-
-eco_timing_files = $(foreach build,frozen eco,$(foreach corner,slow fast,$(ECO_REPORTS)/timing_$(build)_$(corner).txt))
-eco-timing: $(eco_timing_files)
-	@for file in $^; do echo "== $$(basename $$file .txt)"; cat $$file; done
-
-# Each session reads one netlist at one corner; make -j4 runs the four at once.
-$(ECO_REPORTS)/timing_%.txt: FORCE
-	@mkdir -p $(ECO_REPORTS)
-	@build=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
-	folder=$$( [ $$build = frozen ] && echo $(FLOW) || echo $(ECO_FLOW) ); \
-	TIMING_CORNER=$$corner TIMING_NETLIST=$$folder/final.v TIMING_SPEF=$$folder/final.spef TIMING_THREADS=$(CHECK_THREADS) \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/eco_timing.tcl > $(ECO_REPORTS)/timing_$*.log 2>&1 || { tail -20 $(ECO_REPORTS)/timing_$*.log; exit 1; }; \
-	$(report_lines) $(ECO_REPORTS)/timing_$*.log | sed -n '/slack at the/,$$p' > $@
 
 # COMPACT DERIVATIVE
 # zamora_slm_compact lays out revision 1.1's synthesized netlist again in a
@@ -602,6 +500,64 @@ $(1)-equivalence-bad: $(6) $(2)/final.odb
 	$$(call equivalence_bad_recipe,$(2)/final.v,$(7))
 endef
 
+# The check must refuse a die one site wider than release 1.1.1's and a north
+# bank that stands past the core's top edge, as place_macro left the 1.50 GHz
+# grade's first trial. This copy of the final DEF has the die grown east by
+# 54 nm and the first north RE bank lifted by one row, and the target fails
+# unless the check ends with its verdict and fails on these two and nothing else.
+# $(1) flow folder, $(2) folder of the copy, $(3) variables that the check is given
+define outline_bad_recipe
+	@mkdir -p $(2)
+	@awk -v grow=54 -v lift=270 -v lifted=$(2)/lifted.txt ' \
+	  /^DIEAREA / { $$7 += grow; grown = 1 } \
+	  !moved && /fakeram_256x128 \+ (FIXED|FIRM|PLACED) \( -?[0-9]+ -?[0-9]+ \) (S|FS) ;/ { $$8 += lift; print $$2 > lifted; moved = 1 } \
+	  { print } \
+	  END { exit !(grown && moved) }' $(1)/final.def > $(2)/broken.def || \
+	  { echo "$@: no die or north bank to change in $(1)/final.def"; exit 1; }
+	@if $(call floorplan_check,$(2)/broken.def,$(3)) > $(2)/broken.log 2>&1; then \
+	  echo "$@: the check passed a broken DEF"; exit 1; fi
+	@macro=$$(tr -d '\\' < $(2)/lifted.txt); tr -d '\\' < $(2)/broken.log > $(2)/failures.log; \
+	verdict=$$(sed -n -E 's/^check_floorplan: ([0-9]+) failures in .*/\1/p' $(2)/failures.log); \
+	[ -n "$$verdict" ] || { tail -5 $(2)/failures.log; echo "$@: the check ended without its verdict"; exit 1; }; \
+	grep -q '^FAIL: die is [0-9.]* x [0-9.]* um, not ' $(2)/failures.log && \
+	grep -q -F "FAIL: $$macro reaches past the core " $(2)/failures.log && \
+	[ $$verdict -eq 2 ] && [ $$(grep -c '^FAIL' $(2)/failures.log) -eq 2 ] || \
+	  { grep '^FAIL' $(2)/failures.log; echo "$@: the check did not fail on exactly the die and $$macro ($$verdict failures)"; exit 1; }; \
+	grep '^FAIL' $(2)/failures.log; echo "$@: the wider die and the lifted bank were refused, and nothing else"
+endef
+
+# Release 1.1.1 kept release 1.0.1's pins, so a layout in its outline is held
+# to release 1.0.1's hand-off abstract: every signal pin where it is, with its
+# layer and shape.
+PINS_REFERENCE = $(HANDOFF_1_0_1)/database.md5
+pins_reference_lef = $(dir $(PINS_REFERENCE))$(DESIGN).lef
+
+# $(1) abstract, $(2) variables that the check is given
+define pins_recipe
+	$(2) tclsh scripts/check_lef.tcl $(1) $(pins_reference_lef)
+endef
+
+# The check must refuse a pin moved by one track along its edge. This copy of
+# the abstract has tmr_slot 48 nm to the east, still on the north edge and its
+# layer, and the target fails unless the check fails on that pin and nothing else.
+# $(1) abstract, $(2) folder of the copy, $(3) variables that the check is given
+define pins_bad_recipe
+	@mkdir -p $(2)
+	@awk -v pin=tmr_slot -v shift=0.048 ' \
+	  $$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" { $$2 += shift; $$4 += shift; moved = 1 } \
+	  inside && $$1 == "END" && $$2 == pin { inside = 0 } \
+	  { print } \
+	  END { exit !moved }' $(1) > $(2)/moved.lef || \
+	  { echo "$@: no tmr_slot shape in $(1)"; exit 1; }
+	@if $(3) tclsh scripts/check_lef.tcl $(2)/moved.lef $(pins_reference_lef) > $(2)/pins.log 2>&1; then \
+	  echo "$@: the check passed a LEF with tmr_slot moved"; exit 1; fi
+	@log=$(2)/pins.log; \
+	grep -q '^check_lef: .* fails 1 checks$$' $$log && [ $$(grep -c '^FAIL' $$log) -eq 1 ] && grep -q '^FAIL: pin tmr_slot: shapes ' $$log || \
+	  { grep -E '^FAIL|^check_lef' $$log | head -20; echo "$@: the check did not fail on exactly the moved tmr_slot"; exit 1; }; \
+	grep '^FAIL' $$log; echo "$@: the moved tmr_slot was refused, and nothing else"
+endef
+
 # The floorplan check and the early sign-off run on the placed DEF.
 # $(1) flow folder, $(2) variables that the check is given, $(3) sign-off
 # configuration, $(4) folder of the early run under build/signoff
@@ -610,8 +566,8 @@ define placement_checks_recipe
 	signoff run $(3) --early $(1)/place.def --out $(BUILD)/signoff/$(4) -j $(SIGNOFF_CORES)
 endef
 
-# The checks on revision 1.1's RTL, which every layout of it shares.
-REVISION_1_1_CHECKS = eco-latency latency-bad eco-xcheck xcheck-bad race race-bad bench-four-state bench-random
+# The checks on the patched RTL, which every delivered layout shares.
+PATCHED_CHECKS = eco-latency latency-bad eco-xcheck xcheck-bad race race-bad bench-four-state bench-random
 
 # The layout picture of the final DEF.
 # $(1) flow folder, $(2) variables that the session is given
@@ -705,7 +661,7 @@ runs/$(DESIGN)_compact.png: $(call compact_sums,$(COMPACT_FLOW)/final.odb flow/p
 # SIGN-OFF
 COMPACT_CHECK_TARGETS = compact-floorplan compact-floorplan-bad compact-scan compact-scan-bad \
   compact-clock-report compact-clock-report-bad compact-cell-shares compact-cell-shares-bad \
-  compact-equivalence compact-equivalence-bad $(REVISION_1_1_CHECKS) handoff-compact compact-handoff-sdc-bad compact-check-lef-bad
+  compact-equivalence compact-equivalence-bad $(PATCHED_CHECKS) handoff-compact compact-handoff-sdc-bad compact-check-lef-bad
 compact-checks: $(COMPACT_CHECK_TARGETS)
 
 signoff-compact: compact-flow compact-checks compact-picture
@@ -714,6 +670,115 @@ signoff-compact: compact-flow compact-checks compact-picture
 # The floorplan check and the early run on the compact's placement.
 ci-compact: compact-place
 	$(call placement_checks_recipe,$(COMPACT_FLOW),$(COMPACT_ENV),$(COMPACT_SIGNOFF_CONFIG),ci_compact_early)
+
+# STANDARD GRADE
+# zamora_slm_std lays out the patched copy's synthesized netlist at 1.41 GHz in
+# release 1.1.1's outline, with its pins, under build/std. Its own settings
+# (flow/std.tcl) are read after the shared ones, and it keeps sums of its own,
+# as the compact does.
+STD = $(BUILD)/std
+STD_FLOW = $(STD)/flow
+STD_SUMS = $(STD)/sums
+STD_SETTINGS = flow/std.tcl
+STD_ENV = FLOW_BUILD=$(STD_FLOW) FLOW_SETTINGS=$(STD_SETTINGS) NETLIST=$(ECO_NETLIST)
+std_sums = $(foreach file,$(1),$(STD_SUMS)$(abspath $(file)).sum)
+
+$(STD_SUMS)/%.sum: FORCE
+	+$(call take_sum,/$*,md5sum /$*)
+
+$(STD_SUMS)/settings.%.sum: FORCE
+	+$(call take_sum,flow/config.tcl,$(section_sum))
+
+.PHONY: std-place std-flow
+
+# LAYOUT
+# The pins are taken from the frozen database's final DEF, whose pins release
+# 1.1.1 kept.
+$(call std_sums,$(FLOW)/final.def): $(FLOW)/final.odb
+$(eval $(call layout_rules,$(STD_FLOW),$(STD_SUMS),$(ECO_NETLIST),$(STD_SETTINGS) $(FLOW)/final.def,$(STD_ENV),std))
+
+std-place: $(STD_FLOW)/place.odb
+std-flow: $(STD_FLOW)/final.odb $(STD_FLOW)/final.spef
+
+# STANDARD GRADE CHECKS
+# The standard grade's own checks, each with a run on a broken copy that must
+# fail: floorplan, pins, scan shift and equivalence on its layout, its clock
+# report and cell shares, and its hand-off, with the checks on the patched RTL.
+STD_CHECKS = $(STD)/checks
+STD_REPORTS = $(STD)/reports
+STD_VIEWS = $(STD)/views
+STD_SIGNOFF_CONFIG = signoff/zamora_slm_std.toml
+
+.PHONY: std-floorplan std-floorplan-bad std-pins std-pins-bad std-scan std-scan-bad std-clock-report std-clock-report-bad \
+  std-cell-shares std-cell-shares-bad std-equivalence std-equivalence-bad std-views std-handoff-sdc-bad \
+  std-check-lef-bad std-picture std-checks ci-std
+
+# FLOORPLAN
+# The outline targets are release 1.1.1's fixed outline, which the grade keeps.
+std-floorplan: $(STD_FLOW)/final.odb
+	$(call layout_floorplan_recipe,$(STD_FLOW),$(STD_ENV),std-flow)
+
+std-floorplan-bad: $(STD_FLOW)/final.odb
+	$(call outline_bad_recipe,$(STD_FLOW),$(STD_CHECKS)/floorplan_bad,$(STD_ENV))
+
+# VIEWS
+# The abstract and timing views, each corner in a session of its own.
+std-views: $(STD_VIEWS)/$(DESIGN).lef $(STD_VIEWS)/$(DESIGN)_slow.lib $(STD_VIEWS)/$(DESIGN)_fast.lib
+$(STD_VIEWS)/$(DESIGN)_%.lib: $(call std_sums,$(STD_FLOW)/final.odb $(STD_FLOW)/final.spef $(common) flow/views.tcl $(STD_SETTINGS)) $(STD_SUMS)/settings.views.sum
+	@mkdir -p $(STD_VIEWS) $(STD_FLOW)/logs
+	@$(STD_ENV) VIEW_CORNER=$* VIEW_DIR=$(STD_VIEWS) $(LAYOUT) flow/views.tcl > $(STD_FLOW)/logs/views_$*.log 2>&1 || { tail -20 $(STD_FLOW)/logs/views_$*.log; exit 1; }
+	@echo "std-views: $@"
+$(STD_VIEWS)/$(DESIGN).lef: $(STD_VIEWS)/$(DESIGN)_slow.lib
+
+# PINS
+std-pins: $(PINS_REFERENCE) $(STD_VIEWS)/$(DESIGN).lef
+	$(call pins_recipe,$(STD_VIEWS)/$(DESIGN).lef,$(STD_ENV))
+
+std-pins-bad: $(PINS_REFERENCE) $(STD_VIEWS)/$(DESIGN).lef
+	$(call pins_bad_recipe,$(STD_VIEWS)/$(DESIGN).lef,$(STD_CHECKS)/pins_bad,$(STD_ENV))
+
+# SCAN SHIFT, CLOCK REPORT, CELL SHARES AND EQUIVALENCE
+std_equivalence_folder = $(shell readlink -f $(BUILD))/std/checks
+$(eval $(call layout_check_rules,std,$(STD_FLOW),$(STD_CHECKS),$(STD_REPORTS),$(STD_ENV),$(ECO_NETLIST),$(std_equivalence_folder)))
+
+# HAND-OFF
+# The views that chip integration takes, from the standard grade's database.
+# The read-back compares with the timing figures of a whole sign-off run of the
+# grade, and the target fails without them. They are renewed from the run of
+# the layout of record:
+#   make std-flow
+#   signoff run signoff/zamora_slm_std.toml -j 8 --out build/signoff/std_full
+#   python3 scripts/signoff_timing.py build/signoff/std_full/report.json std_full runs/signoff_timing_std.csv
+STD_SIGNOFF_TIMING = runs/signoff_timing_std.csv
+handoff: $(HANDOFF_STD)/database.md5
+$(HANDOFF_STD)/database.md5: $(call std_sums,$(STD_FLOW)/final.odb $(STD_FLOW)/final.spef $(handoff_inputs) $(STD_SETTINGS) $(wildcard $(STD_SIGNOFF_TIMING)))
+	@test -f $(STD_SIGNOFF_TIMING) || { echo "handoff: no $(STD_SIGNOFF_TIMING) to read the hand-off SDCs back against;" \
+	  "write it from a whole sign-off run of $(STD_SIGNOFF_CONFIG) with scripts/signoff_timing.py"; exit 1; }
+	$(call handoff_recipe,$(STD_FLOW),$(STD_VIEWS),$(STD_REPORTS),$(HANDOFF_STD),$(READBACK),$(STD_SIGNOFF_TIMING),$(STD_ENV))
+
+std-handoff-sdc-bad: $(HANDOFF_STD)/database.md5
+	$(call handoff_sdc_bad_recipe,$(HANDOFF_STD),$(READBACK),$(STD_SIGNOFF_TIMING),$(STD_ENV))
+
+std-check-lef-bad: $(HANDOFF_STD)/database.md5
+	$(call check_lef_bad_recipe,$(HANDOFF_STD),$(READBACK)/lef_bad,$(STD_ENV))
+
+# PICTURE
+std-picture: runs/$(DESIGN).png
+runs/$(DESIGN).png: $(call std_sums,$(STD_FLOW)/final.odb flow/picture.tcl)
+	$(call layout_picture_recipe,$(STD_FLOW),$(STD_ENV))
+
+# SIGN-OFF
+STD_CHECK_TARGETS = std-floorplan std-floorplan-bad std-pins std-pins-bad std-scan std-scan-bad \
+  std-clock-report std-clock-report-bad std-cell-shares std-cell-shares-bad \
+  std-equivalence std-equivalence-bad $(PATCHED_CHECKS) handoff std-handoff-sdc-bad std-check-lef-bad
+std-checks: $(STD_CHECK_TARGETS)
+
+signoff: std-flow std-checks std-picture
+	signoff run $(STD_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The floorplan check and the early run on the grade's placement.
+ci-std: std-place
+	$(call placement_checks_recipe,$(STD_FLOW),$(STD_ENV),$(STD_SIGNOFF_CONFIG),ci_std_early)
 
 # 1.50 GHZ GRADE
 # zamora_slm_fast synthesizes revision 1.1's patched copy again at a core clock
@@ -789,30 +854,8 @@ FAST_SIGNOFF_CONFIG = signoff/zamora_slm_fast.toml
 fast-floorplan: $(FAST_FLOW)/final.odb
 	$(call layout_floorplan_recipe,$(FAST_FLOW),$(FAST_ENV),fast-flow)
 
-# The check must refuse a die one site wider than release 1.1.1's and a north
-# bank that stands past the core's top edge, as place_macro left the grade's
-# first trial. This copy of the final DEF has the die grown east by 54 nm and
-# the first north RE bank lifted by one row, and the target fails unless the
-# check ends with its verdict and fails on these two and nothing else.
-fast_floorplan_bad = $(FAST_CHECKS)/floorplan_bad
 fast-floorplan-bad: $(FAST_FLOW)/final.odb
-	@mkdir -p $(fast_floorplan_bad)
-	@awk -v grow=54 -v lift=270 -v lifted=$(fast_floorplan_bad)/lifted.txt ' \
-	  /^DIEAREA / { $$7 += grow; grown = 1 } \
-	  !moved && /fakeram_256x128 \+ (FIXED|FIRM|PLACED) \( -?[0-9]+ -?[0-9]+ \) (S|FS) ;/ { $$8 += lift; print $$2 > lifted; moved = 1 } \
-	  { print } \
-	  END { exit !(grown && moved) }' $(FAST_FLOW)/final.def > $(fast_floorplan_bad)/broken.def || \
-	  { echo "fast-floorplan-bad: no die or north bank to change in $(FAST_FLOW)/final.def"; exit 1; }
-	@if $(call floorplan_check,$(fast_floorplan_bad)/broken.def,$(FAST_ENV)) > $(fast_floorplan_bad)/broken.log 2>&1; then \
-	  echo "fast-floorplan-bad: the check passed a broken DEF"; exit 1; fi
-	@macro=$$(tr -d '\\' < $(fast_floorplan_bad)/lifted.txt); tr -d '\\' < $(fast_floorplan_bad)/broken.log > $(fast_floorplan_bad)/failures.log; \
-	verdict=$$(sed -n -E 's/^check_floorplan: ([0-9]+) failures in .*/\1/p' $(fast_floorplan_bad)/failures.log); \
-	[ -n "$$verdict" ] || { tail -5 $(fast_floorplan_bad)/failures.log; echo "fast-floorplan-bad: the check ended without its verdict"; exit 1; }; \
-	grep -q '^FAIL: die is [0-9.]* x [0-9.]* um, not ' $(fast_floorplan_bad)/failures.log && \
-	grep -q -F "FAIL: $$macro reaches past the core " $(fast_floorplan_bad)/failures.log && \
-	[ $$verdict -eq 2 ] && [ $$(grep -c '^FAIL' $(fast_floorplan_bad)/failures.log) -eq 2 ] || \
-	  { grep '^FAIL' $(fast_floorplan_bad)/failures.log; echo "fast-floorplan-bad: the check did not fail on exactly the die and $$macro ($$verdict failures)"; exit 1; }; \
-	grep '^FAIL' $(fast_floorplan_bad)/failures.log; echo "fast-floorplan-bad: the wider die and the lifted bank were refused, and nothing else"
+	$(call outline_bad_recipe,$(FAST_FLOW),$(FAST_CHECKS)/floorplan_bad,$(FAST_ENV))
 
 # VIEWS
 # The grade's abstract and timing views, each corner in a session of its own.
@@ -824,32 +867,12 @@ $(FAST_VIEWS)/$(DESIGN)_%.lib: $(call fast_sums,$(FAST_FLOW)/final.odb $(FAST_FL
 $(FAST_VIEWS)/$(DESIGN).lef: $(FAST_VIEWS)/$(DESIGN)_slow.lib
 
 # PINS
-# Every signal pin of the grade where release 1.1.1 has it, with its layer and
-# shape, in the same outline: the grade's abstract against release 1.1.1's
-# hand-off abstract.
-fast-pins: $(HANDOFF_ECO)/database.md5 $(FAST_VIEWS)/$(DESIGN).lef
-	$(FAST_ENV) tclsh scripts/check_lef.tcl $(FAST_VIEWS)/$(DESIGN).lef $(HANDOFF_ECO)/$(DESIGN).lef
+# Every signal pin of the grade where release 1.1.1 has it.
+fast-pins: $(PINS_REFERENCE) $(FAST_VIEWS)/$(DESIGN).lef
+	$(call pins_recipe,$(FAST_VIEWS)/$(DESIGN).lef,$(FAST_ENV))
 
-# The check must refuse a pin moved by one track along its edge. This copy of
-# the grade's abstract has tmr_slot 48 nm to the east, still on the north
-# edge and its layer, and the target fails unless the check fails on that pin
-# and nothing else.
-fast_pins_bad = $(FAST_CHECKS)/pins_bad
-fast-pins-bad: $(HANDOFF_ECO)/database.md5 $(FAST_VIEWS)/$(DESIGN).lef
-	@mkdir -p $(fast_pins_bad)
-	@awk -v pin=tmr_slot -v shift=0.048 ' \
-	  $$1 == "PIN" && $$2 == pin { inside = 1 } \
-	  inside && $$1 == "RECT" { $$2 += shift; $$4 += shift; moved = 1 } \
-	  inside && $$1 == "END" && $$2 == pin { inside = 0 } \
-	  { print } \
-	  END { exit !moved }' $(FAST_VIEWS)/$(DESIGN).lef > $(fast_pins_bad)/moved.lef || \
-	  { echo "fast-pins-bad: no tmr_slot shape in $(FAST_VIEWS)/$(DESIGN).lef"; exit 1; }
-	@if $(FAST_ENV) tclsh scripts/check_lef.tcl $(fast_pins_bad)/moved.lef $(HANDOFF_ECO)/$(DESIGN).lef > $(fast_pins_bad)/pins.log 2>&1; then \
-	  echo "fast-pins-bad: the check passed a LEF with tmr_slot moved"; exit 1; fi
-	@log=$(fast_pins_bad)/pins.log; \
-	grep -q '^check_lef: .* fails 1 checks$$' $$log && [ $$(grep -c '^FAIL' $$log) -eq 1 ] && grep -q '^FAIL: pin tmr_slot: shapes ' $$log || \
-	  { grep -E '^FAIL|^check_lef' $$log | head -20; echo "fast-pins-bad: the check did not fail on exactly the moved tmr_slot"; exit 1; }; \
-	grep '^FAIL' $$log; echo "fast-pins-bad: the moved tmr_slot was refused, and nothing else"
+fast-pins-bad: $(PINS_REFERENCE) $(FAST_VIEWS)/$(DESIGN).lef
+	$(call pins_bad_recipe,$(FAST_VIEWS)/$(DESIGN).lef,$(FAST_CHECKS)/pins_bad,$(FAST_ENV))
 
 # SCAN SHIFT, CLOCK REPORT, CELL SHARES AND EQUIVALENCE
 # The equivalence is hinted by the grade's own synthesis.
@@ -890,7 +913,7 @@ runs/$(DESIGN)_fast.png: $(call fast_sums,$(FAST_FLOW)/final.odb flow/picture.tc
 # SIGN-OFF
 FAST_CHECK_TARGETS = fast-floorplan fast-floorplan-bad fast-pins fast-pins-bad fast-scan fast-scan-bad \
   fast-clock-report fast-clock-report-bad fast-cell-shares fast-cell-shares-bad \
-  fast-equivalence fast-equivalence-bad $(REVISION_1_1_CHECKS) handoff-fast fast-handoff-sdc-bad fast-check-lef-bad
+  fast-equivalence fast-equivalence-bad $(PATCHED_CHECKS) handoff-fast fast-handoff-sdc-bad fast-check-lef-bad
 fast-checks: $(FAST_CHECK_TARGETS)
 
 signoff-fast: fast-flow fast-checks fast-picture

@@ -963,7 +963,7 @@ Revision 1.2 mends two faults of revision 1.1 at the ports, with no new function
 - A slot's report must complete within 24,000 cycles of its last RE beat. Each dropped (peer, subchannel, port) was its own read-modify-write of the peer's counter word, so a slot whose claims collide on every subchannel took up to 30,288 cycles at 3 lanes.
 
 The change is a further patch, ``eco/rev_1_2.patch``, which make applies to the copy after ``eco/rev_1_1.patch``. The frozen RTL and the revision 1.1 patch stay as they are.
-Its logic is laid out anew for every delivered layout, each from the floorplan on.
+Its logic is laid out anew for every delivered layout: the standard grade in release 1.1.1's outline (below), the compact and the 1.50 GHz grade, each from the floorplan on.
 The drop counting adds 680 synthesized cells (79,939 against 79,259) and 25 flops in the scheduler and the state update. A functional ECO on release 1.1.1's routed database would have to copy them in cone by cone among placed logic, so that database is no longer delivered.
 
 RTL change
@@ -976,3 +976,10 @@ RTL change
 - ``zslm_regs``: ``BLOCK_ID`` becomes 0x5A53_4C03, so that software can tell the revision from revision 1.1.
 - The reports and registers are those of revision 1.1 but for ``ID``, since drops may be applied in any order and the saturating sum equals the count of single drops.
 - The block gets 25 registers more, 19,042 in all.
+
+Standard grade
+~~~~~~~~~~~~~~
+
+``zamora_slm_std`` is the block at 1.41 GHz: the patched copy's synthesized netlist laid out in release 1.1.1's outline, with release 1.1.1's pins copied from the frozen database's final DEF, under ``build/std``.
+Its settings are ``flow/std.tcl``, read after the shared ones. They are the 1.50 GHz grade's floorplan and repair settings that are not tied to its period: the pins copied, the north banks moved into the core, 10 ps more flow hold on the inputs on ``clk``, and the ``tmr_tx_mask`` inputs padded for hold on their own branch.
+Its sign-off configuration is release 1.1.1's limits and modes with no goal of its own, and its pins are held to release 1.0.1's hand-off abstract, whose pins release 1.1.1 kept.

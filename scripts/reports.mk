@@ -83,9 +83,9 @@ cell-shares-bad: $(FLOW)/final.odb
 # under the sign-off SDCs, and those of sign-off's own run (SIGNOFF_TIMING).
 HANDOFF_CHECK = $(READBACK)
 SLACK_TOLERANCE = 1.0
-# Release 1.1's figures, from the ECO's sign-off; make handoff-1.0.1 and
+# The standard grade's figures, from its sign-off; make handoff-1.0.1 and
 # make signoff-1.0.1 pass release 1.0.1's (runs/signoff_timing.csv).
-SIGNOFF_TIMING = runs/signoff_timing_eco.csv
+SIGNOFF_TIMING = runs/signoff_timing_std.csv
 # The sign-off SDCs of each mode; a speed grade names its own folder.
 HANDOFF_CONSTRAINTS = constraints
 
