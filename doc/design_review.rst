@@ -279,3 +279,28 @@ The rows below are what did not hold. RF-7 and RF-8 record two limits that were 
      - Several statements of the plan do not match the data. The trial table ends at ``fast-try3``, but ``fast-try4`` (15 ps of setup margin, now in ``flow/fast.tcl``) gave +18.6 ps setup and +8.1 ps hold at sign-off. Its SLVT share fell to 12.4% of cells (flow report), against the plan's 15 to 17% and its reason that the margin sends SLVT to the lanes. The class table gives +57.2 ps for ``scan_out[8]`` in ``fast-trial``, where sign-off's own output item for that path reads +85.9 ps. Its "< 60" and "< +50" columns count the same endpoints (60.0 and 60.3 ps). "The trial met 666 ps at sign-off" rests on the ``slack`` and ``electrical`` checks alone. The grade's generated constraints keep the comment that the scan ports' 355 ps in mode ``func`` is half the period, which at 666 ps is 53%.
      - Taken: the plan adds ``fast-try4`` with its SLVT share and the reason the share fell, keeps one of the two count columns, gives sign-off's figure for the outputs and names the checks that ran. ``scripts/speed_grade.py`` rewrites the comment on the scan ports' budget in the grade's constraints.
      - plan text; sign-off ``sdc`` on the record run
+
+Revision 1.2
+------------
+
+Two faults of revision 1.1 were found at the ports after release 1.3. Both are mended in revision 1.2 (Zamora-SLM plan, section Revision 1.2), and each has a testbench check that fails on revision 1.1 and passes after the mend (runs, Revision 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1.2-1
+     - high
+     - RE beats and SCI words wait at their ports as ``rst_n`` falls. The readies fall only with the core reset, so a beat and a word are taken on the fifth edge, which resets the ingest and the intake, and are lost. DR-3's fix held the register slave off ahead of the reset, but not the core ports.
+     - Both readies are gated by the synchronized core reset, two cycles ahead of the logic's reset, and stay registered. The interface gives the edges.
+     - ``reset_held`` in sign-off's run ``reset_held,core_reset``; the reset-edge check in every run
+   * - R1.2-2
+     - high
+     - 64 known peers each claim the whole band on both ports (3,456 drops), or one peer holds port 1000 and 63 share port 1001 (27 jobs, 1,701 drops). Each drop is a read-modify-write of its own on one counter word, so the slots take 26,036 and 29,248 cycles. The latency budget counted no drops.
+     - A claim's drops on a port go as one update with their number. The Latency section derives the worst case with drops: 53 jobs and 11 drops, 21,293 cycles at 4 lanes and 23,395 at 3.
+     - ``workload``, whose five slots are all held to the bound, and sign-off's goal ``bench_report_latency_cycles``
