@@ -32,7 +32,7 @@ export SDC_FILE = $(SDC)
 export RTL_FILES = $(RTL)
 export NETLIST
 
-.PHONY: flow synth floorplan place cts route final extract ir-estimate feed-points views handoff handoff-1.0.1 check-lef-bad check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: flow synth floorplan place cts route final extract ir-estimate feed-points views handoff handoff-1.0.1 check-lef-bad check-floorplan check-floorplan-bad clean FORCE
 
 # Nothing is intermediate. With .SECONDARY and no prerequisites, make 4.4 took a
 # sum met behind a missing target for an intermediate file and judged the

@@ -319,3 +319,43 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 router markers
      - 2,123 s
      - release_1_3.rst
+   * - ``rev11-bench`` and ``rev12-bench``: the twelve sign-off bench runs of revision 1.2's testbench on revision 1.1's RTL (``ID`` set to the new value) and on revision 1.2's, at 4 and 3 lanes
+     - 23dc38d
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - revision 1.1: workload over the bound (26,036 and 29,248 cycles), three runs fail on the reset edge; revision 1.2: all pass, worst slot 21,293 cycles (23,395 at 3 lanes)
+     - revision_1_2.rst
+   * - ``std-first``, ``compact-rev12``, ``fast-rev12``: revision 1.2 laid out in the three delivered layouts
+     - cecd195
+     - GDS
+     - +21.9, +12.3, +20.1 (sign-off)
+     - 0
+     - +9.1, +7.7, +9.3 (sign-off)
+     - 48, 109 and 64 tracks, every edge with free tracks
+     - 0 router markers
+     - 89,927, 91,896 and 89,782 cells
+     - std_layout.rst
+   * - ``std_full``, ``compact_full``, ``fast_full``: whole sign-off runs with ``--record``, and the own checks of each layout
+     - cecd195
+     - SIGNOFF PASS, 29 passed each
+     - as above
+     - 0
+     - as above
+     - as above
+     - 0 judged
+     - die 76,168, 66,642 and 76,168 um2
+     - release_1_4.rst
+   * - CI in a fresh clone with an empty HOME (``bash .ci/run``), then ``make std-flow compact-flow fast-flow`` there
+     - b7f3090
+     - routed, early and layout sign-off checks; three layouts to GDS
+     - +14.5 (release 1.0.1's flow)
+     - 0
+     - +6.85
+     - as above
+     - 0 router markers
+     - 2,236 s; every final DEF byte for byte
+     - release_1_4.rst

@@ -44,6 +44,21 @@ zamora_slm_eco,setup_slack_ns,0.014499
 zamora_slm_eco,synth_cells,79259
 zamora_slm_eco,timed_endpoints,81930
 zamora_slm_eco,wire_length_um,731846
+zamora_slm_fast,bench_cycles,114872
+zamora_slm_fast,bench_report_latency_cycles,21293
+zamora_slm_fast,cell_area_um2,14143.5
+zamora_slm_fast,core_area_um2,74956.5
+zamora_slm_fast,die_area_um2,76168.3
+zamora_slm_fast,excepted_endpoints,8
+zamora_slm_fast,exceptions,7
+zamora_slm_fast,hold_slack_ns,0.009315
+zamora_slm_fast,max_delays_ns,0.666
+zamora_slm_fast,period_ns,0.666
+zamora_slm_fast,power_mw,291.098
+zamora_slm_fast,setup_slack_ns,0.020078
+zamora_slm_fast,synth_cells,77943
+zamora_slm_fast,timed_endpoints,82030
+zamora_slm_fast,wire_length_um,726341
 zamora_slm_std,bench_cycles,114872
 zamora_slm_std,bench_report_latency_cycles,21293
 zamora_slm_std,cell_area_um2,14110.6

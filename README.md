@@ -1,10 +1,74 @@
 # Zamora-SLM
 
-Zamora-SLM is the sidelink channel-quality monitor of an NR V2X modem, one flat ASAP7 block (`zamora_slm`) clocked at 1.41 GHz, with a 1.50 GHz grade (`zamora_slm_fast`) in the same outline.
+Zamora-SLM is the sidelink channel-quality monitor of an NR V2X modem, one flat ASAP7 block (`zamora_slm`) clocked at 1.41 GHz (`zamora_slm_std`), with a compact derivative (`zamora_slm_compact`) and a 1.50 GHz grade (`zamora_slm_fast`).
 For each received slot it estimates every transmitting peer's channel from its PSSCH DMRS, resolves colliding claims, filters per-peer channel and link state in 35 SRAM macros, and reports a hypothetical BLER under 16 MCS hypotheses for up to 128 unicast peers.
-It has about 79,000 standard cells with four estimation lanes.
+It has about 80,000 standard cells with four estimation lanes.
 
-![Layout of zamora_slm](runs/zamora_slm.png)
+![Layout of zamora_slm_std](runs/zamora_slm.png)
+
+## Release 1.4
+
+Release 1.4 is revision 1.2 of the logic in every delivered layout (doc/plan.rst, section Revision 1.2; runs/revision_1_2.rst):
+
+- the core's readies fall on the third `clk` edge after `rst_n` falls, so no RE beat or SCI word is taken on or after the fifth, which resets the logic behind them;
+- a claim's drops go to the state update as one counted update per port, so that slots whose claims collide finish within the 24,000-cycle bound;
+- `ID` reads 0x5A53_4C03. Reports and every other register are revision 1.1's.
+
+Each layout is laid out anew from the patched copy (eco/rev_1_1.patch, then eco/rev_1_2.patch):
+
+- `zamora_slm_std`, the 1.41 GHz block, in release 1.1.1's outline with every pin where release 1.1.1 has it (`make signoff`); it takes the place of release 1.1.1's ECO layout;
+- `zamora_slm_compact`, in release 1.2's outline (`make signoff-compact`);
+- `zamora_slm_fast`, the 1.50 GHz grade, in release 1.1.1's outline (`make signoff-fast`).
+
+Release 1.4 is the commit that carries this section; its sources are those of commit cecd195, on which every run below was made.
+Whole sign-off runs, each with `--record` (runs/release_1_4.rst): **SIGNOFF PASS** zamora_slm_std, 29 passed (run `std_full`); **SIGNOFF PASS** zamora_slm_compact, 29 passed (run `compact_full`); **SIGNOFF PASS** zamora_slm_fast, 29 passed (run `fast_full`); goals judged in each (report latency 21,293 cycles of 24,000, die area, and the compact's 66,800 um2).
+No run had the release bars (`--release`), and no release run was made in a fresh clone this time.
+Every own check of the three layouts passed, and every refusal run refused its broken copy (`make std-checks`, and the compact's and the grade's checks and hand-offs).
+CI (`bash .ci/run`, empty HOME) passed in 2,236 s in a fresh clone with the same sources, and there `make std-flow compact-flow fast-flow` rebuilt every final DEF byte for byte (standard grade 7f1664f421e9233b85b26db294c8cd4e, compact 42e8d33c7316a40c59a80b8798cd02f2, grade 68b51fac86aec7bb12968fbb1b49ef7b, the grade's synthesized netlist 72053adf98c72211e282fd300c06bd05).
+
+The targets are the specification's, with the compact's outline and the grade's period and macro power.
+Figures are from those runs: sign-off's report, or an own check on the same layout in the same build.
+Power, drop and SRAM path figures rest on the fakeram views and are estimates.
+
+| Target | Specification | Standard grade `zamora_slm_std` | Compact `zamora_slm_compact` | 1.50 GHz grade `zamora_slm_fast` | Status |
+| --- | --- | --- | --- | --- | --- |
+| core clock | 709 ps (666 ps for the grade), setup at SS, hold at FF, both modes; 25 ps setup and 8 ps hold uncertainty | setup +21.9 ps, hold +9.1 ps (sign-off slack) | +12.3 ps, +7.7 ps | +20.1 ps, +9.3 ps | met |
+| divided and forwarded clock | twice the core period | timed in both modes with no exception between the clocks (sign-off slack, exceptions) | same | same | met |
+| scan shift | 10 ns, 16 balanced chains, every flop shifted | setup +286.8 ps at SS; 16 chains, all 19,042 flops shifted (`make std-scan`) | +423.9 ps; all shifted (`make compact-scan`) | +281.5 ps; all shifted (`make fast-scan`) | met |
+| port budgets | as the limits give | sign-off sdc, clocks and slack pass; port skew 8.9 ps at SS (at most 35.5); hand-off read-back equal to sign-off (`make handoff`) | port skew 15.5 ps; read-back equal (`make handoff-compact`) | port skew 13.6 ps (at most 33.3); read-back equal (`make handoff-fast`) | met |
+| outline | 3:2 core, long side east-west; die at most 76,200 um2 (66,800 um2 and at least 72.0% filled for the compact) | release 1.1.1's: 337.446 by 225.720 um, 76,168 um2, 62.9% at start (`make std-floorplan`) | 315.630 by 211.140 um, 66,642 um2, 72.1% at start (`make compact-floorplan`, sign-off goals) | release 1.1.1's (`make fast-floorplan`) | met |
+| pins | clock, RE and SCI west; timer north; reports and AXI4-Lite east | every signal pin equal to release 1.0.1's hand-off LEF, which release 1.1.1 kept (`make std-pins`) | on their edges, clk on the midline (`make compact-floorplan`, LEF check in `make handoff-compact`) | equal to release 1.0.1's hand-off LEF (`make fast-pins`) | met |
+| keep-out and layers | 20 by 20 um keep-out, empty and blocked on M1 to M4; signals M1 to M7, M8 and M9 power only | met (`make std-floorplan`, sign-off routing) | met | met | met |
+| synthesized cells | about 82,000 | 79,192 (sign-off `synth_cells`) | 79,192, the same netlist | 77,943, synthesized at 666 ps | met |
+| cell area | | 14,111 um2 (sign-off) | 14,246 um2 | 14,143 um2 | |
+| SLVT cells | at most 35% | 10.5% of cells (`make std-cell-shares`) | 12.3% | 15.9% | met |
+| hold buffers | under 7% of cell area | 0.90% (`make std-cell-shares`) | 1.07% | 1.21% | met |
+| clock skew | 60 ps over flops and SRAM clock pins | 40.6 ps at SS, 29.6 ps at FF (`make std-clock-report`) | 44.2 ps, 29.1 ps | 40.0 ps, 41.9 ps | met |
+| insertion delay | 380 ps, 450 ps on the divided clock | 322.5 ps and 308.6 ps at SS | 325.4 ps and 306.8 ps | 320.4 ps and 304.5 ps | met |
+| static IR drop | 3% per rail at SS, feed every 40 um per rail | VDD 1.29%, VSS 1.68% (sign-off ir) | 1.98%, 1.64% | 1.27%, 1.81%, at the limits' macro power for 1.50 GHz | met |
+| power | | 271.0 mW at SS, workload run | 272.3 mW | 291.1 mW | |
+| wire length | | 728,210 um | 842,820 um | 726,340 um | |
+| RE bank to lane input, channel-state loop | 4 and 7 cycles | 4 and 7 at most (`make eco-latency`, the patched RTL, which every layout carries) | same | same | met |
+| report latency | 24,000 cycles from the last RE beat, for a slot that can start then | 21,293 cycles, the worst of the workload run's five slots, which include 53 jobs with 11 drops, 3,456 drops and 1,701 drops (sign-off goals, `bench_report_latency_cycles`) | same RTL, 21,293 | same RTL, 21,293 | met |
+| no transfer while the logic behind the port is in reset | | the core ports take nothing from the fourth `clk` edge of a core reset, which resets their logic on the fifth (testbench run `reset_held,core_reset` and every run's reset check, in sign-off's bench and gate-level runs) | same RTL | same RTL | met |
+| equivalence | routed netlist equal to the patched RTL | proved (`make std-equivalence`; sign-off equiv and rtl) | proved (`make compact-equivalence`) | proved (`make fast-equivalence`) | met |
+| DRC and LVS | no class beyond a stock block's | sign-off drc and lvs pass (DRC sampled) | pass | pass | met |
+
+Open and not checked (runs/std_layout.rst, runs/release_1_4.rst, doc/design_review.rst):
+
+- Global route ends with overflow on edges that all have free tracks: 48 tracks (standard grade), 109 (compact, against 29 in release 1.2's layout) and 64 (grade). Detailed routing is clean and sign-off's routing check passes.
+- From the 1.50 GHz grade's review, not taken: the peer-ID table's read flops stay far from the table on unbuffered wire (RF-1), hold into the banks' inputs rests on the fakeram's typical-only 50 ps hold (RF-2), the tree was not tuned to a common reference arrival (RF-3), and the flow's final report reads one SPEF for both corners (RF-5).
+- The flow reads the hold of the inputs on `clk` up to 9 ps better than sign-off, for a cause not found; the standard grade and the 1.50 GHz grade ask those inputs for 10 ps more hold in the flow.
+- Sign-off's `rtl` check leaves about 20 of 60,854 compare points on random cycles; the own equivalence check proves each final netlist.
+- The testbench compares the summary's drop count only up to its saturation at 127, judges "the previous slot has finished" at the port (workload slot 2 has 637 cycles to spare), holds only the workload's slots to the bound, and keeps no register access waiting through `reset_held`'s reset (runs/revision_1_2.rst).
+- Older refusal runs still accept other failure lines than the expected ones: `compact-floorplan-bad`, the `check-lef-bad` runs, the `handoff-sdc-bad` runs, `clock-report-bad` and `cell-shares-bad`.
+- `make signoff-1.0.1` was not run this time; release 1.0.1's frozen database rebuilt byte for byte (final DEF 119677645d72b352fd05c9fbfd43aa43) and its hand-off, which the pin checks read, was rebuilt and read back.
+- DRC is sampled, the SRAMs are fakeram abstracts with typical-only timing, no capture-mode timing or ATPG was run, and the drop is static only.
+- signoff/pending is empty.
+
+Release 1.1.1's ECO (flow/eco.tcl, scripts/eco_changes.py, scripts/eco_timing.tcl, signoff/zamora_slm_eco.toml) is no longer built or run in CI, since its database carries revision 1.1; its scripts stay in the tree and run at commit b92de9e with `make eco eco-checks` and `make signoff`.
+
+Releases 1.1 to 1.3 below carry revision 1.1, which misses two rules of the specification: its core ports take transfers on the edge that resets their logic, and slots whose claims collide take up to 29,248 cycles at 4 lanes (runs/revision_1_2.rst). Their report latency rows give the workload run of their release, which had no drop.
 
 ## Release 1.3
 
@@ -36,7 +100,7 @@ Release 1.1.1's are from its run `release-1.1.1`. Power, drop and SRAM path figu
 | insertion delay | 380 ps, 450 ps on the divided clock | 322.0 ps and 302.3 ps at SS | 331.1 ps and 316.4 ps | met |
 | static IR drop | 3% per rail at SS, feed every 40 um per rail | VDD 1.42%, VSS 1.81% (sign-off ir) | 1.13%, 1.69% | met |
 | RE bank to lane input, channel-state loop | 4 and 7 cycles | 4 and 7 at most (`make eco-latency`, same RTL) | same | met |
-| report latency | 24,000 cycles | 21,241 cycles (sign-off goals) | 21,241 | met |
+| report latency | 24,000 cycles | 21,241 cycles on that release's workload run, which had no drop (sign-off goals); 29,248 cycles on revision 1.1's RTL with today's workload run (runs/revision_1_2.rst) | 21,241; 29,248 | not met, mended in release 1.4 |
 | equivalence | routed netlist equal to the RTL it was synthesized from | proved (`make fast-equivalence`; sign-off equiv and rtl) | proved | met |
 | DRC and LVS | as release 1.1.1 | sign-off drc and lvs pass | pass | met |
 | wire length | | 734,752 um | 731,846 um | |
@@ -75,7 +139,7 @@ Release 1.1.1's are from its run `release-1.1.1`. Power, drop and SRAM path figu
 | pins | clock, RE, SCI west; timer north; reports, AXI4-Lite east; scan north | every port on its edge, clk on the midline (`make compact-floorplan`, LEF check in `make handoff-compact`) | same edges | met |
 | layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7 (sign-off routing, `make compact-floorplan`) | same | met |
 | RE bank to lane input, channel-state loop | 4 and 7 cycles | 4 and 7 at most (`make eco-latency`, same RTL) | same | met |
-| report latency | 24,000 cycles | 21,241 cycles (sign-off goals) | 21,241 | met |
+| report latency | 24,000 cycles | 21,241 cycles on that release's workload run, which had no drop (sign-off goals); 29,248 cycles on revision 1.1's RTL with today's workload run (runs/revision_1_2.rst) | 21,241; 29,248 | not met, mended in release 1.4 |
 | equivalence | routed netlist equal to revision 1.1's RTL | proved (`make compact-equivalence`; sign-off equiv and rtl) | proved | met |
 | DRC and LVS | as release 1.1.1 | sign-off drc and lvs pass | pass | met |
 | wire length | | 783,488 um | 731,846 um | |
@@ -111,7 +175,7 @@ Against release 1.0.1 (commit f063d8a), release 1.1:
 - edits the routed database in `flow/eco.tcl`: 10 cells added, 2 resized in place, none removed or moved, 33 nets rerouted, the new flop on scan chain 14; outline, pins, grid and clock tree unchanged, and the netlist proved equivalent to the patched RTL (runs/eco_rev_1_1.rst);
 - gives its hand-off views from the ECO's database (`make handoff`); `make signoff-1.0.1` and `make handoff-1.0.1` still sign off and hand off release 1.0.1.
 
-## Targets and results
+## Release 1.1.1: targets and results
 
 Every figure comes from run `release-1.1.1` on commit b33dc39: the sign-off command's report on the ECO's configuration, or an own check that `make signoff` ran on the ECO's results in the same build. Each equals release 1.1's.
 Figures on SRAM paths, and the power and drop figures, rest on the fakeram views (typical-only timing, stated power) and are estimates.
@@ -133,7 +197,7 @@ Figures on SRAM paths, and the power and drop figures, rest on the fakeram views
 | layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7 (sign-off routing) | met |
 | RE bank to lane input | 4 cycles | 4 cycles at most (`make eco-latency`) | met |
 | channel-state read, update and write-back | 7 cycles | 7 cycles at most (`make eco-latency`) | met |
-| report latency | 24,000 cycles | 21,241 cycles in the workload run (sign-off goals) | met |
+| report latency | 24,000 cycles | 21,241 cycles on that release's workload run, which had no drop (sign-off goals); 29,248 cycles on revision 1.1's RTL with today's workload run (runs/revision_1_2.rst) | not met, mended in release 1.4 |
 | size | about 82,000 cells, 35 macros | 79,075 cells after synthesis at 4 lanes, which the frozen layout holds, and 10 more from the ECO; the resynthesis of the patched RTL, which sign-off counts, has 79,259 (`synth_cells`); 35 macros | met |
 | DRC and LVS | no class beyond a stock block's | DRC 0 judged (the deck samples 157 of 782 windows); LVS 0 shorts and 0 opens, SRAMs as black boxes | met |
 | ECO: cells added, removed, resized, moved | at most 15, 2, 4, 4 (plan, Revision 1.1) | 10, 0, 2, 0 (sign-off frozen and goals) | met |
@@ -146,7 +210,7 @@ Open: nothing in signoff/pending. Not checked, or checked only in part (runs/rel
 With the chip's feed points every 20 um per rail the drop falls to 0.71% and 0.65% (run `grid_feed20`, commit a6aa35d, runs/closure_pass.rst).
 CI (`make ci`) took 1,392 s in a fresh clone of commit b33dc39 with an empty HOME, and 2,003 s beside the release run.
 
-The RTL in rtl/ is frozen at commit cea9970; revision 1.1's RTL is that with eco/rev_1_1.patch applied.
+The RTL in rtl/ is frozen at commit cea9970; revision 1.1's RTL is that with eco/rev_1_1.patch applied, and revision 1.2's that with eco/rev_1_2.patch applied after it.
 
 ## Release 1.0.1
 
@@ -157,26 +221,26 @@ On later commits the same run is `make signoff-1.0.1`, which rebuilds the same d
 ## Building
 
 The test command, which CI runs, is `make ci`.
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the sign-off command and the project's own checks.
+`make signoff` rebuilds the standard grade from a clean checkout to GDS and runs its own checks and the sign-off command; `make signoff-compact` and `make signoff-fast` do so for the compact and the 1.50 GHz grade.
 
 | Target | What it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow, stage by stage; each stage is redone when the content of its inputs changes |
 | `make flow` | all stages, the hand-off views and the floorplan check |
 | `make views` | LEF and Liberty views of the routed block |
-| `make handoff` | the hand-off views of release 1.1, from the ECO's routed database, in build/handoff: GDS, LEF, Liberty at SS and FF, netlist, SPEF, one self-standing SDC per mode and corner read back against the ECO's sign-off figures, and the clock report of both corners (runs/handoff_sdc.rst) |
+| `make handoff` | the standard grade's hand-off views in build/handoff: GDS, LEF, Liberty at SS and FF, netlist, SPEF, one self-standing SDC per mode and corner read back against the figures of its sign-off run in runs/signoff_timing_std.csv, and the clock report of both corners (runs/handoff_sdc.rst) |
 | `make handoff-1.0.1` | the same from the frozen database, as release 1.0.1, in build/handoff_1.0.1 |
-| `make picture` | the layout picture in runs/, of the ECO's database |
+| `make std-picture` | the standard grade's layout picture, runs/zamora_slm.png |
 | `make cases` | regenerates the test cases from the reference model |
-| `make ci` | the CI checks (lock, design, bench, coverage and mutants; the flow through routing; the early sign-off on the placed DEF; the floorplan and scan check; the four-state reset check; the latency bounds; equivalence of the routed netlist with the RTL; for revision 1.1 the bench on the patched copy, the ECO through routing and its equivalence, the start and write order, and the bench's runs in four states and from random starts; the placements of the compact and of the 1.50 GHz grade, each with its floorplan check and the early sign-off) |
-| `make signoff` | rebuilds the frozen database, applies the revision 1.1 ECO, runs its own checks, the hand-off and its sign-off |
+| `make ci` | the CI checks (on the frozen RTL: lock, design, bench, coverage and mutants, the flow through routing, the early sign-off on the placed DEF, the floorplan and scan check, the four-state reset check, the latency bounds and equivalence of the routed netlist with the RTL; on the patched copy: the bench, the start and write order, and the bench's runs in four states and from random starts; the placements of the standard grade, the compact and the 1.50 GHz grade, each with its floorplan check and the early sign-off) |
+| `make std-flow`, `make std-checks` | the standard grade's layout under build/std from the patched copy's synthesized netlist with the settings of flow/std.tcl, and its own checks (floorplan, pins against release 1.0.1's hand-off abstract, scan shift, clock report, cell shares, equivalence), each with a refusal run, and its hand-off |
+| `make signoff` | the standard grade's layout, own checks, picture and sign-off on signoff/zamora_slm_std.toml |
 | `make signoff-1.0.1` | the whole sign-off of the frozen database and every own check, as release 1.0.1 |
-| `make eco`, `make eco-checks`, `make eco-report` | the revision 1.1 ECO on the routed database, its own checks, and its changes and slack against the frozen database |
-| `make compact-flow`, `make compact-checks`, `make handoff-compact` | release 1.2's compact derivative under build/compact: its layout from revision 1.1's synthesized netlist with the settings of flow/compact.tcl, its own checks each with a refusal run, and its hand-off in build/handoff_compact |
+| `make compact-flow`, `make compact-checks`, `make handoff-compact` | the compact derivative under build/compact: its layout from the patched copy's synthesized netlist with the settings of flow/compact.tcl, its own checks each with a refusal run, and its hand-off in build/handoff_compact |
 | `make signoff-compact` | the compact's layout, own checks, picture and sign-off on signoff/zamora_slm_compact.toml |
-| `make fast-checks`, `make handoff-fast` | the 1.50 GHz grade's own checks (floorplan, pins against release 1.1.1's abstract, scan shift, clock report, cell shares, equivalence with revision 1.1's RTL), each with a refusal run, and its hand-off in build/handoff_fast, read back against the record run's figures in runs/signoff_timing_fast.csv |
+| `make fast-checks`, `make handoff-fast` | the 1.50 GHz grade's own checks (floorplan, pins against release 1.0.1's hand-off abstract, scan shift, clock report, cell shares, equivalence with the patched RTL), each with a refusal run, and its hand-off in build/handoff_fast, read back against the record run's figures in runs/signoff_timing_fast.csv |
 | `make signoff-fast` | the grade's layout, own checks, picture and sign-off on signoff/zamora_slm_fast.toml |
-| `make race`, `make bench-four-state`, `make bench-random` | on revision 1.1's RTL: the order of a write and a slot start, and every sign-off bench run in four states and from three random starts and all ones |
+| `make race`, `make bench-four-state`, `make bench-random` | on the patched copy's RTL: the order of a write and a slot start, and every sign-off bench run in four states and from three random starts and all ones |
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools that tools/README.rst lists with their versions (synthesis, layout, simulation and equivalence).
 Open tools (OpenROAD, Yosys with read_slang, Verilator, KLayout) serve pictures, the GDS merge and our own reports.
@@ -190,10 +254,10 @@ Open tools (OpenROAD, Yosys with read_slang, Verilator, KLayout) serve pictures,
 | `model/` | the reference model and the generator of the test cases |
 | `tests/cases/` | the generated test cases |
 | `constraints/` | the SDC of each mode |
-| `flow/` | the layout stages, the shared settings (config.tcl) and the compact's (compact.tcl) |
+| `flow/` | the layout stages, the shared settings (config.tcl) and those of each derivative layout (std.tcl, compact.tcl, fast.tcl) |
 | `scripts/` | own checks and reports that the sign-off command does not make |
 | `tools/` | everything that names the four tools |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `doc/` | the specification (plan.rst, interface.rst), constraints, integration notes and the design review |
 | `runs/` | the table of runs, their records and the layout picture |
-| `eco/` | the revision 1.1 patch of the sources |
+| `eco/` | the revision 1.1 and 1.2 patches of the sources, and faults that sign-off plants in the patched copy |
