@@ -2,16 +2,276 @@ Integration notes
 =================
 
 Zamora-SLM is delivered as one flat hard block, ``zamora_slm``, for each of the modem's two sidelink carriers.
-These notes give what the chip needs to place, power, clock and time it, for release 1.1: revision 1.1 of the RTL, as a functional ECO on the routed database of release 1.0.1, for release 1.2's compact derivative of it, and for release 1.3's 1.50 GHz grade.
+These notes give what the chip needs to place, power, clock and time it in release 1.4, which carries revision 1.2 of the RTL in three layouts: the standard grade ``zamora_slm_std`` at 1.41 GHz, the compact derivative ``zamora_slm_compact`` at 1.41 GHz, and the 1.50 GHz grade ``zamora_slm_fast``.
 Figures marked as estimates rest on the fakeram abstracts and their typical-only timing.
+
+Release 1.4: revision 1.2
+-------------------------
+
+Release 1.4 carries revision 1.2 of the RTL (Zamora-SLM plan, section Revision 1.2) in every delivered layout, each laid out anew from the floorplan on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Core clock, divided clock
+     - Outline, layers, keep-out, power grid and feed points
+     - Hand-off
+   * - ``zamora_slm_std``, standard grade
+     - 709 ps (1.41 GHz), 1,418 ps
+     - release 1.1.1's
+     - ``make handoff``, in ``build/handoff/``
+   * - ``zamora_slm_compact``, compact derivative
+     - 709 ps, 1,418 ps
+     - release 1.2's
+     - ``make handoff-compact``, in ``build/handoff_compact/``
+   * - ``zamora_slm_fast``, 1.50 GHz grade
+     - 666 ps (1.50 GHz), 1,332 ps
+     - release 1.1.1's
+     - ``make handoff-fast``, in ``build/handoff_fast/``
+
+The standard grade takes the place of release 1.1.1's ECO layout, which carried revision 1.1 and is no longer delivered.
+Each hand-off holds the files listed in section Views, from its own layout's routed database.
+The two grades keep every signal pin of release 1.1.1 (section Pins), and their grid and feed points are those of section Power.
+The compact keeps release 1.2's outline, grid and feed points and its pins' edges and layers, but its pins lie at new places along each edge (table below).
+
+What the chip changes to take revision 1.2:
+
+- ``s_re_tready`` and ``sci_ready`` fall on the third ``clk`` edge after ``rst_n`` falls, so the core ports take nothing from the fourth edge. The core logic is in reset from the fifth edge, on which ``m_rpt_tvalid`` falls (Zamora-SLM interface, section Reset behaviour).
+- ``ID`` reads 0x5A53_4C03 (0x5A53_4C02 in revision 1.1), so software can tell the revisions apart.
+- The neighbouring registers of the core-clock interfaces are clocked at the mean-arrival reference of the layout taken, and their clocks stay inside its port margins (tables below).
+- A chip that takes the compact routes to its new pin places.
+
+Nothing else changes at the pins of the two grades, at the registers or in the port budgets.
+
+The figures below come from each layout's whole sign-off run, which passed, and from its hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Standard grade
+     - Compact
+     - 1.50 GHz grade
+   * - Die
+     - 337.446 by 225.720 um (76,168.3 um2)
+     - 315.630 by 211.140 um (66,642.1 um2)
+     - 337.446 by 225.720 um (76,168.3 um2)
+   * - Worst setup at SS, hold at FF (sign-off)
+     - +21.9 ps, +9.1 ps
+     - +12.3 ps, +7.7 ps
+     - +20.1 ps, +9.3 ps (the hold into an SRAM input, an estimate)
+   * - Static drop, VDD and VSS, at 40 um feed points (estimates)
+     - 1.29%, 1.68%
+     - 1.98%, 1.64%
+     - 1.27%, 1.81%
+   * - Power at SS, workload case (estimate)
+     - 271.0 mW
+     - 272.3 mW
+     - 291.1 mW
+   * - Worst hold from a flop into an SRAM input at FF (estimate)
+     - +9.2 ps
+     - +9.7 ps
+     - +9.3 ps
+
+Power.
+The grades are fed at release 1.1.1's points (``signoff/feed_40um.toml``) and the compact at release 1.2's (``signoff/compact/feed_40um.toml``).
+The 1.50 GHz grade's drop takes the macro power of section Release 1.3.
+The worst VSS drop lies at the peer-ID table in every layout (5.3, 203.8 um in the grades and 5.3, 189.2 um in the compact).
+The worst VDD drop lies beside a clock buffer at 230.4, 155.8 um in the standard grade and beside a macro clock buffer at 230.6, 42.9 um in the 1.50 GHz grade.
+In the compact it lies at the north-east corner beside the peer-state bank, 306.2, 188.9 um, so a chip whose bumps fall farther from that corner must check the drop there again.
+
+SRAMs.
+The hold into the SRAM inputs is taken against the fakeram's 50 ps hold at FF, so a real macro's hold must not exceed that by more than the margin in the table.
+
+Clocks.
+Each layout's tree gives these arrivals after the block's ``clk`` pin, from its hand-off clock reports and SDCs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - SS
+     - FF
+   * - Standard grade: mean-arrival reference, late and early
+     - 294.3 and 255.5 ps
+     - 192.9 and 167.4 ps
+   * - Standard grade: registers on ``clk``, earliest to latest (mean)
+     - 281.9 to 305.8 ps (295.1)
+     - 181.7 to 203.1 ps (192.6)
+   * - Standard grade: SRAM clock pins, latest
+     - 322.5 ps
+     - 211.3 ps
+   * - Compact: mean-arrival reference, late and early
+     - 296.7 and 253.2 ps
+     - 188.6 and 165.1 ps
+   * - Compact: registers on ``clk``, earliest to latest (mean)
+     - 281.2 to 312.4 ps (295.1)
+     - 179.1 to 205.0 ps (189.0)
+   * - Compact: SRAM clock pins, latest
+     - 325.4 ps
+     - 208.3 ps
+   * - 1.50 GHz grade: mean-arrival reference, late and early
+     - 295.9 and 256.5 ps
+     - 194.4 and 169.7 ps
+   * - 1.50 GHz grade: registers on ``clk``, earliest to latest (mean)
+     - 280.4 to 316.8 ps (296.6)
+     - 179.6 to 221.4 ps (194.7)
+   * - 1.50 GHz grade: SRAM clock pins, latest
+     - 320.4 ps
+     - 217.6 ps
+
+Port margins of each layout, from its hand-off read-back, in ps, with the same meaning as in section Clocks.
+Standard grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Neighbour may be late by (SS / FF)
+     - Neighbour may be early by (SS / FF)
+   * - RE stream in
+     - 320 ps
+     - 64 / 188
+     - 57 / 26
+   * - SCI in
+     - 280 ps
+     - 86 / 228
+     - 50 / 22
+   * - timer in
+     - 355 ps
+     - 55 / 180
+     - 90 / 33
+   * - reports in (``m_rpt_tready``)
+     - 285 ps
+     - 69 / 216
+     - 84 / 33
+   * - RE, SCI, reports out
+     - 320, 280, 285 ps
+     - 102 / 52 (reports out the smallest)
+     - 115 / 225 (RE out the smallest)
+
+Compact:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Neighbour may be late by (SS / FF)
+     - Neighbour may be early by (SS / FF)
+   * - RE stream in
+     - 320 ps
+     - 29 / 176
+     - 44 / 10
+   * - SCI in
+     - 280 ps
+     - 89 / 229
+     - 53 / 20
+   * - timer in
+     - 355 ps
+     - 42 / 183
+     - 79 / 28
+   * - reports in (``m_rpt_tready``)
+     - 285 ps
+     - 29 / 196
+     - 60 / 23
+   * - RE, SCI, reports out
+     - 320, 280, 285 ps
+     - 102 / 47 (reports out the smallest)
+     - 122 / 225 (RE out the smallest)
+
+1.50 GHz grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Neighbour may be late by (SS / FF)
+     - Neighbour may be early by (SS / FF)
+   * - RE stream in
+     - 320 ps
+     - 25 / 130
+     - 77 / 17
+   * - SCI in
+     - 280 ps
+     - 80 / 188
+     - 40 / 16
+   * - timer in
+     - 355 ps
+     - 44 / 153
+     - 50 / 17
+   * - reports in (``m_rpt_tready``)
+     - 285 ps
+     - 83 / 197
+     - 50 / 22
+   * - RE, SCI, reports out
+     - 320, 280, 285 ps
+     - 100 / 47 (reports out the smallest)
+     - 78 / 182 (SCI out at SS and RE out at FF the smallest)
+
+Pins of the compact.
+They stay on release 1.2's edges and layers (M4 on the west and east edges, M5 on the north edge), and the west and east pins stay in the band between the SRAM rows, 87.08 to 124.04 um.
+Positions are the pin centres in um along the edge, from the compact's hand-off LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span along the edge (um)
+   * - west
+     - ``clk``
+     - 1
+     - 105.56, the east-west midline
+   * - west
+     - ``rst_n``
+     - 1
+     - 118.96
+   * - west
+     - ``s_re_*``
+     - 132
+     - 111.37 to 124.04
+   * - west
+     - ``sci_*``
+     - 66
+     - 87.08 to 111.28
+   * - north
+     - ``tmr_slot``, ``tmr_tx_mask[7:0]``
+     - 9
+     - 267.18 to 269.87
+   * - north
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 32
+     - 4.67 to 310.52
+   * - north
+     - ``scan_en``, ``test_mode``
+     - 2
+     - 198.54 and 309.32
+   * - east
+     - ``m_rpt_*``
+     - 67
+     - 87.08 to 101.39
+   * - east
+     - ``s_axil_*``
+     - 98
+     - 90.73 to 124.04
+   * - east
+     - ``axil_clk``, ``axil_rst_n``
+     - 2
+     - 118.09 and 116.84
 
 Release 1.3: the 1.50 GHz grade
 -------------------------------
 
+This section gives the grade's layout of revision 1.1 as release 1.3 delivered it. ``make handoff-fast`` now gives release 1.4's (section Release 1.4).
 Release 1.3 adds ``zamora_slm_fast``, revision 1.1 synthesized and laid out again for a core clock of 666 ps (1.50 GHz) in place of 709 ps.
 Its outline, pins, layers, keep-out, power grid and feed points are release 1.1.1's, so a chip can take either grade without a change to its floorplan.
 Its function, registers, ``ID`` (0x5A53_4C02), port budgets in ps and scan chains (16 chains, 19,017 flops) are release 1.1.1's as well.
-``make handoff-fast`` gathers its views in ``build/handoff_fast/``, with the same files as ``make handoff``, from its own database; its LEF equals release 1.1.1's in outline and in every signal pin (``make fast-pins``).
+Its hand-off has the same files as release 1.1.1's, from its own database, and its LEF equals release 1.1.1's in outline and in every signal pin.
 
 What the chip changes to take the grade:
 
@@ -68,7 +328,7 @@ The grade's tree gives these arrivals after the block's ``clk`` pin, from its ha
      - 310.2 and 270.3 ps
      - 200.7 and 175.7 ps
 
-Port margins of the grade, from its hand-off read-back (``make handoff-fast``), in ps, with the same meaning as in section Clocks:
+Port margins of the grade, from release 1.3's hand-off read-back, in ps, with the same meaning as in section Clocks:
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +369,12 @@ Hold into the banks' inputs keeps +8.1 ps at FF against the fakeram's 50 ps hold
 Release 1.2: the compact derivative
 -----------------------------------
 
+This section gives the compact's layout of revision 1.1 as release 1.2 delivered it. ``make handoff-compact`` now gives release 1.4's, in the same outline (section Release 1.4).
 Release 1.2 adds ``zamora_slm_compact``, a second layout of revision 1.1 in a smaller outline, for a carrier where area counts more than the release 1.1 footprint.
 Its function, registers, ports, ``ID`` (0x5A53_4C02), constraints, port budgets and scan chains (16 chains, 19,017 flops) are release 1.1.1's.
 Only the layout differs, so a chip can take either block for either carrier.
-``make handoff-compact`` gathers its views in ``build/handoff_compact/``, with the same files as ``make handoff`` and from its own database.
-The sections after this one give release 1.1's figures; the compact's differences are below.
+Its hand-off has the same files as release 1.1.1's, from its own database.
+Sections Views, Pins, Power and Clocks give release 1.1.1's figures, and the compact's differences are below.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +475,7 @@ The tree is shorter than release 1.1's, so the mean-arrival reference of the por
      - 310.2 and 270.3 ps
      - 200.7 and 175.7 ps
 
-Port margins of the compact, from its hand-off read-back (``make handoff-compact``), in ps, with the same meaning as in section Clocks:
+Port margins of the compact, from release 1.2's hand-off read-back, in ps, with the same meaning as in section Clocks:
 
 .. list-table::
    :header-rows: 1
@@ -249,15 +510,18 @@ Against release 1.1.1 the timer inputs have less room for a late neighbour at SS
 Release 1.1 against release 1.0.1
 ---------------------------------
 
+This section gives release 1.1's layout, the ECO of revision 1.1 on release 1.0.1's routed database, as delivered then.
+
 - Registers: ``CONFIG`` gets ``tx_loopback`` at bit 16, read-write, reset 0 by the register-domain reset; while it is 1 a slot whose tag the transmit mask marks is processed and reported like any other (Zamora-SLM interface, section Transmit loopback). ``ID`` reads 0x5A53_4C02. Nothing else changes at the ports or registers.
 - Compatibility: in release 1.0.1 bit 16 of ``CONFIG`` is reserved and ignored. Software written for it that writes ``CONFIG`` with bit 16 set and ``s_axil_wstrb[2]`` high turns the skip check off on release 1.1, and its transmit slots are then reported. The interface asks for 0 in reserved bits; software that cannot be sure of that should tell the revisions apart by ``ID``.
 - Layout: the outline, the pins, the grid, the abstract and the clock tree are those of release 1.0.1. The ECO added 10 cells, resized 2 in place and moved none; 33 nets were rerouted (runs, Revision 1.1 ECO). The new ``CONFIG`` flop joins scan chain 14, so 19,017 flops are on the chains.
-- Timing: the worst functional setup is unchanged at +14.5 ps at SS; the worst hold at FF reads +6.9 ps against +7.0 in release 1.0.1, on the same timer input. The figures in these notes are the ECO's, from its sign-off run and its hand-off.
-- Views: ``make handoff`` now gives release 1.1's views from the ECO's database; ``make handoff-1.0.1`` gives release 1.0.1's from the frozen one.
+- Timing: the worst functional setup is unchanged at +14.5 ps at SS; the worst hold at FF reads +6.9 ps against +7.0 in release 1.0.1, on the same timer input. The figures of sections Views, Pins, Power and Clocks are the ECO's, from its sign-off run and its hand-off.
+- Views: release 1.1's views came from the ECO's database, which make no longer builds. ``make handoff-1.0.1`` gives release 1.0.1's views from the frozen database.
 
 Views
 -----
 
+This section gives release 1.1.1's hand-off as delivered then, and release 1.4's hand-offs hold the same files, each from its own layout's database.
 ``make handoff`` gathers the hand-off views in ``build/handoff/``, all from one routed and extracted database (its sums are taken first and checked last):
 
 .. list-table::
@@ -280,7 +544,7 @@ Views
 
 The Liberty views carry setup and hold arcs from ``clk`` (and from ``axil_clk`` for the AXI4-Lite inputs) to each input, clock-to-output arcs to each output, and the forwarded ``axil_clk`` as a clock output of ``clk``.
 Their arcs count from the ``clk`` pin, with the block's clock tree inside them; the SDCs instead count the core budgets from the mean arrival at the registers.
-The two meet at the figures below: at SS the reference register is clocked 310.2 ps late and 270.3 ps early after the pin, at FF 200.7 and 175.7 ps (309.9, 270.6, 200.6 and 175.8 ps in release 1.0.1, where the helper chose other registers).
+In release 1.1.1 the two meet at these figures: at SS the reference register is clocked 310.2 ps late and 270.3 ps early after the pin, at FF 200.7 and 175.7 ps (309.9, 270.6, 200.6 and 175.8 ps in release 1.0.1, where the helper chose other registers).
 SRAM paths in both views are estimates: the fakeram macros have typical timing only, derated by 10% either way.
 
 The SDCs give the reference as numbers because the sign-off helper chose a different register at each corner.
@@ -291,6 +555,7 @@ Shift mode is timed with ``scan_en`` held at 1 on the scan flops' ``SE`` pins an
 Pins
 ----
 
+This section gives release 1.1.1's pins as delivered then, and the standard and 1.50 GHz grades of release 1.4 keep every one of them.
 All signal pins sit on the edges that the specification gives, on M4 on the west and east edges and on M5 on the north edge; the south edge has none.
 Positions are in um from the die's lower-left corner, along the edge (y on west and east, x on north), as written in the hand-off LEF:
 
@@ -360,6 +625,7 @@ The block uses M1 to M7 for signals; M8 and M9 inside the outline carry only the
 Power
 -----
 
+This section gives release 1.1.1's grid, drop and power as delivered then. The two grades of release 1.4 keep its straps and feed points, and their drop and power are in section Release 1.4.
 The block's supply pins are its M9 straps: VDD and VSS alternate every 3 um, each rail 1.8 um wide at a 6 um pitch, over M8 straps of the same size.
 The chip's grid must land on them at points every 40 um along each rail, the VSS points offset from the VDD points by half that pitch.
 40 um was chosen as a pitch that a chip's upper grid can give over a block of this size; the straps were widened until that feed met 3%.
@@ -404,6 +670,7 @@ The fakeram Liberty has one generic power table for every size, so both SRAM row
 Clocks
 ------
 
+This section gives release 1.1.1's clock arrivals and port margins as delivered then. Each layout of release 1.4 has its own, with the same meaning, in section Release 1.4.
 ``clk`` enters on the west edge at the midline. The block's tree reaches its sinks, after the ``clk`` pin (clock reports in the hand-off, on the SPEF extracted as sign-off extracts; the ECO's layout, whose tree is release 1.0.1's with the new ``CONFIG`` flop on a leaf of the divided clock):
 
 .. list-table::
@@ -499,7 +766,7 @@ Test
    * - chains
      - 16, ``scan_in[i]`` to ``scan_out[i]``, stitched by location after the first global placement
    * - length
-     - 1,188 or 1,189 flops; all 19,017 flops are on a chain (floorplan and scan check of the ECO's layout, ``make eco-floorplan``; 19,016 in release 1.0.1)
+     - 1,191 flops on chains 0 and 1 and 1,190 on the others; all 19,042 flops are on a chain, in each of the three layouts (floorplan and scan checks ``make std-floorplan``, ``make compact-floorplan`` and ``make fast-floorplan``)
    * - inversion
      - the scan flop (SDFHx1) has only an inverting output, so each stage inverts; a chain inverts when its length is odd
    * - shift
@@ -509,7 +776,7 @@ Test
    * - SRAMs
      - outside the chains; every SRAM input comes from a chain flop and every output goes to one
 
-``make eco-scan`` shifts patterns through every chain of the ECO's routed netlist and checks length and inversion (``make scan-sim`` does so on release 1.0.1's).
+``make std-scan``, ``make compact-scan`` and ``make fast-scan`` shift patterns through every chain of each layout's routed netlist and check length and inversion (``make scan-sim`` does so on release 1.0.1's).
 The shift-mode port budgets are derived in the note Zamora-SLM constraints.
 
 What was not checked
