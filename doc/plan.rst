@@ -964,7 +964,7 @@ Revision 1.2 mends two faults of revision 1.1 at the ports, with no new function
 
 The change is a further patch, ``eco/rev_1_2.patch``, which make applies to the copy after ``eco/rev_1_1.patch``. The frozen RTL and the revision 1.1 patch stay as they are.
 Its logic is laid out anew for every delivered layout: the standard grade in release 1.1.1's outline (below), the compact and the 1.50 GHz grade, each from the floorplan on.
-The drop counting adds 680 synthesized cells (79,939 against 79,259) and 25 flops in the scheduler and the state update. A functional ECO on release 1.1.1's routed database would have to copy them in cone by cone among placed logic, so that database is no longer delivered.
+The drop counting adds 25 flops and an adder tree in the scheduler and the state update; synthesis reports 79,939 cells, and sign-off counts 79,192 against revision 1.1's 79,259. A functional ECO on release 1.1.1's routed database would have to copy them in cone by cone among placed logic, so that database is no longer delivered.
 
 RTL change
 ~~~~~~~~~~

@@ -77,7 +77,7 @@ On revision 1.2 all twelve runs pass, with ``FIGURE report_latency_cycles 21293`
 Synthesis
 ---------
 
-The synthesized netlist has 79,939 cells and 19,042 registers, against 79,259 and 19,017 for revision 1.1 (``make eco-synth``).
+Synthesis reports 79,939 cells and 19,042 registers for the patched copy (``make eco-synth``). Sign-off's count of the same netlist is 79,192 cells, against 79,259 for revision 1.1's, and revision 1.1 has 19,017 registers.
 
 Not checked
 -----------

@@ -20,7 +20,7 @@ Each layout is laid out anew from the patched copy (eco/rev_1_1.patch, then eco/
 - `zamora_slm_compact`, in release 1.2's outline (`make signoff-compact`);
 - `zamora_slm_fast`, the 1.50 GHz grade, in release 1.1.1's outline (`make signoff-fast`).
 
-Release 1.4 is the commit that carries this section; its sources are those of commit cecd195, on which every run below was made.
+Every run below was made on the sources of commit cecd195; the commits after it change records, notes and documents only.
 Whole sign-off runs, each with `--record` (runs/release_1_4.rst): **SIGNOFF PASS** zamora_slm_std, 29 passed (run `std_full`); **SIGNOFF PASS** zamora_slm_compact, 29 passed (run `compact_full`); **SIGNOFF PASS** zamora_slm_fast, 29 passed (run `fast_full`); goals judged in each (report latency 21,293 cycles of 24,000, die area, and the compact's 66,800 um2).
 No run had the release bars (`--release`), and no release run was made in a fresh clone this time.
 Every own check of the three layouts passed, and every refusal run refused its broken copy (`make std-checks`, and the compact's and the grade's checks and hand-offs).
@@ -36,8 +36,8 @@ Power, drop and SRAM path figures rest on the fakeram views and are estimates.
 | divided and forwarded clock | twice the core period | timed in both modes with no exception between the clocks (sign-off slack, exceptions) | same | same | met |
 | scan shift | 10 ns, 16 balanced chains, every flop shifted | setup +286.8 ps at SS; 16 chains, all 19,042 flops shifted (`make std-scan`) | +423.9 ps; all shifted (`make compact-scan`) | +281.5 ps; all shifted (`make fast-scan`) | met |
 | port budgets | as the limits give | sign-off sdc, clocks and slack pass; port skew 8.9 ps at SS (at most 35.5); hand-off read-back equal to sign-off (`make handoff`) | port skew 15.5 ps; read-back equal (`make handoff-compact`) | port skew 13.6 ps (at most 33.3); read-back equal (`make handoff-fast`) | met |
-| outline | 3:2 core, long side east-west; die at most 76,200 um2 (66,800 um2 and at least 72.0% filled for the compact) | release 1.1.1's: 337.446 by 225.720 um, 76,168 um2, 62.9% at start (`make std-floorplan`) | 315.630 by 211.140 um, 66,642 um2, 72.1% at start (`make compact-floorplan`, sign-off goals) | release 1.1.1's (`make fast-floorplan`) | met |
-| pins | clock, RE and SCI west; timer north; reports and AXI4-Lite east | every signal pin equal to release 1.0.1's hand-off LEF, which release 1.1.1 kept (`make std-pins`) | on their edges, clk on the midline (`make compact-floorplan`, LEF check in `make handoff-compact`) | equal to release 1.0.1's hand-off LEF (`make fast-pins`) | met |
+| outline | 3:2 core, long side east-west; die at most 76,200 um2 (66,800 um2 and at least 72.0% filled for the compact) | release 1.1.1's: 337.446 by 225.720 um, 76,168 um2, 63.0% at start (`make std-floorplan`) | 315.630 by 211.140 um, 66,642 um2, 72.1% at start (`make compact-floorplan`, sign-off goals) | release 1.1.1's, 62.9% at start (`make fast-floorplan`) | met |
+| pins | clock, RE and SCI west; timer north; reports and AXI4-Lite east | every signal pin equal to release 1.0.1's hand-off LEF, which release 1.1.1 kept (`make std-pins`) | on their edges and layers in release 1.2's band, clk on the midline (`make compact-floorplan`, LEF check in `make handoff-compact`), but placed anew: most have moved along their edges from release 1.2's places | equal to release 1.0.1's hand-off LEF (`make fast-pins`) | met |
 | keep-out and layers | 20 by 20 um keep-out, empty and blocked on M1 to M4; signals M1 to M7, M8 and M9 power only | met (`make std-floorplan`, sign-off routing) | met | met | met |
 | synthesized cells | about 82,000 | 79,192 (sign-off `synth_cells`) | 79,192, the same netlist | 77,943, synthesized at 666 ps | met |
 | cell area | | 14,111 um2 (sign-off) | 14,246 um2 | 14,143 um2 | |
@@ -56,6 +56,7 @@ Power, drop and SRAM path figures rest on the fakeram views and are estimates.
 
 Open and not checked (runs/std_layout.rst, runs/release_1_4.rst, doc/design_review.rst):
 
+- The compact's pins were placed anew by its flow, as in release 1.2, and most have moved along their edges from release 1.2's places (`rst_n` 118.96 um against 118.28, `scan_en` 198.54 against 254.22); a chip that takes release 1.4's compact must route to the new places (doc/integration.rst, Release 1.4). Its settings do not copy release 1.2's pins, and no check holds them to release 1.2's abstract.
 - Global route ends with overflow on edges that all have free tracks: 48 tracks (standard grade), 109 (compact, against 29 in release 1.2's layout) and 64 (grade). Detailed routing is clean and sign-off's routing check passes.
 - From the 1.50 GHz grade's review, not taken: the peer-ID table's read flops stay far from the table on unbuffered wire (RF-1), hold into the banks' inputs rests on the fakeram's typical-only 50 ps hold (RF-2), the tree was not tuned to a common reference arrival (RF-3), and the flow's final report reads one SPEF for both corners (RF-5).
 - The flow reads the hold of the inputs on `clk` up to 9 ps better than sign-off, for a cause not found; the standard grade and the 1.50 GHz grade ask those inputs for 10 ps more hold in the flow.
