@@ -86,7 +86,7 @@ The assertions named above are in the RTL and hold in those runs.
 The four-state reset check (``make xcheck``) passes, and fails as it should on the planted fault ``tests/faults/report_tvalid_reset.patch``.
 The planted faults ``state_spacing_three.patch`` (the rule that R2-1 broke) and ``collision_pairwise.patch`` (the pairwise rule of DR-4) each fail the bench in sign-off's fault check.
 DR-6 is closed by the routed layout: slow-corner setup slack is +19.0 ps with OCV and uncertainty in sign-off.
-DR-7 is closed at 4 lanes with 21,293 cycles of 24,000 on the workload run, whose slots include the worst case with drops and slots whose claims all collide (Zamora-SLM plan, Latency). The requirements accept 2 lanes, which cannot meet the bound; this conflict stays recorded here.
+DR-7 is closed at 4 lanes with 21,724 cycles of 24,000 on the workload run of each delivered layout's sign-off (runs, Report latency). Its slots include the worst case that the plan derives (54 jobs behind claims that make no job, in the longest order found), the worst case with drops and slots whose claims all collide (Zamora-SLM plan, Latency). With ``N_LANES`` set to 3 the same run gives 23,817 cycles. The requirements accept 2 lanes, which cannot meet the bound; this conflict stays recorded here.
 
 Revision 1.1
 ------------
@@ -302,5 +302,25 @@ Two faults of revision 1.1 were found at the ports after release 1.3. Both are m
    * - R1.2-2
      - high
      - 64 known peers each claim the whole band on both ports (3,456 drops), or one peer holds port 1000 and 63 share port 1001 (27 jobs, 1,701 drops). Each drop is a read-modify-write of its own on one counter word, so the slots take 26,036 and 29,248 cycles. The latency budget counted no drops.
-     - A claim's drops on a port go as one update with their number. The Latency section derives the worst case with drops: 53 jobs and 11 drops, 21,293 cycles at 4 lanes and 23,395 at 3.
-     - ``workload``, whose five slots are all held to the bound, and sign-off's goal ``bench_report_latency_cycles``
+     - A claim's drops on a port go as one update with their number, and a slot with drops, which has 53 jobs at most, takes no longer than the worst slot of 54 (Zamora-SLM plan, Latency).
+     - ``workload``, whose eight slots are all held to the bound, and sign-off's goal ``bench_report_latency_cycles``
+
+Claim order and the report bound
+--------------------------------
+
+After release 1.4, the plan's worst case for the report bound was found to leave out the order of the claims. The logic is unchanged; the finding is answered in the plan and the workload case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1.2-3
+     - medium
+     - 62 claims that make no job (links not in the table, or claims that only collide) listed ahead of the job claims hold back the first job by their lookups, 8 cycles a claim, and every lane round starts that much later. The plan counted the lookups as overlapped with the jobs, which holds only when the job claims come first, and gave 23,395 cycles at 3 lanes as the worst; such a slot takes 23,807.
+     - No change to the logic. The Latency section derives the worst case with the claim order: up to 63 claims without a job ahead, and the job order that the claim-order search finds longest, 21,724 cycles at 4 lanes and 23,817 at 3.
+     - ``workload`` slots 6 to 8, held to the bound; sign-off's goal ``bench_report_latency_cycles``; ``scripts/claim_order.py`` for the order

@@ -290,42 +290,58 @@ We set ``N_LANES = 4``, nearest the estimate of 82,000 cells, and it keeps the w
 Latency
 -------
 
-The bound is 24,000 cycles from a slot's last RE beat to its summary beat, for a slot that can start at its last RE beat.
+The bound is 24,000 cycles from a slot's last RE beat to its summary beat, for a slot that can start at its last RE beat: its SCI list and end marker are in, the previous slot has finished and no link operation waits.
+The slot's processing starts at that beat, so none of its lookups is done earlier.
 A slot's time is the sum of its phases:
 
-- lookup and collision resolution: up to 8 table reads a claim, about 560 cycles for 64 claims, overlapped with job dispatch after the first claims
-- estimation: ``J`` jobs on ``N_LANES`` lanes take ``ceil(J / N_LANES)`` rounds of 480 read cycles plus set-up (9 + subchannel cycles), and the drain takes about 25 cycles. 54 jobs on 4 lanes is 14 rounds, about 7,300 cycles
+- lookup: every claim of the slot's tag reads the 8 places of its key, 8 cycles, one claim after another in list order; a claim of another tag takes 1 cycle. The lookups run at most 4 claims ahead of the job walk, and the walk's first pass over the claims (collision resolution, one cycle a claim) runs beside them
+- job walk: a claim's jobs leave, lowest (subchannel, port) first, only after its lookup, so claims that make no job (links not in the table, claims of no subchannel, claims whose pairs all collide) hold back the first job by 8 cycles each when they come first. Behind the first job, the lookups run while the lanes are busy
+- estimation: ``J`` jobs on ``N_LANES`` lanes take ``ceil(J / N_LANES)`` rounds. A job is 480 read cycles plus set-up (9 + subchannel cycles) and its drain, about 500 + subchannel cycles from its pulse to its result. The state update takes the results in job order, 2 cycles apart, or 6 when a result touches a word of the one before, and a lane is free again only once its result is taken, so a long job listed ahead of shorter ones holds their lanes. 54 jobs on 4 lanes is 14 rounds, about 7,300 cycles
 - drops: a claim's drops on one port are one update of one counter word, so a slot makes at most 128 drop updates. The walk emits them beside the claim's jobs, and each holds the state update's entry for about 2 cycles, so together they cost tens of cycles and no lane round
-- state update: pipelined behind the lanes, a few hundred cycles after the last job
-- SINR and report: 128 peers at 108 cycles is 13,824 cycles, and the 8-beat records leave the report stream idle most of the time
+- state update: pipelined behind the lanes, a few tens of cycles after the last result
+- SINR and report: 128 peers at 108 cycles is 13,824 cycles, whatever the jobs, and the 8-beat records leave the report stream idle most of the time
 
-The estimation rounds dominate what varies, so the worst case has the most jobs.
-With 27 subchannels of 10 PRBs there are at most 54 jobs, one for each (subchannel, port) pair with one claimant, and then no pair is dropped.
-A slot with drops has at most 53 jobs, which take as many rounds as 54 at 4 lanes and at 3. Its worst case has 53 pairs of one claimant each and 11 claims on the last pair, listed first so that their drops come ahead of the first job: 64 claims, 11 drops and 128 active peers.
+What the claims change is the number of rounds, the wait ahead of the first job and the order of the jobs:
+
+- Rounds. With 27 subchannels of 10 PRBs there are at most 54 jobs, one for each (subchannel, port) pair with one claimant. A slot with drops has at most 53, which take as many rounds as 54 at 4 lanes and at 3.
+- Wait ahead of the first job. A slot has at most 64 claims and needs one job claim at least, so up to 63 claims without a job come first: 504 cycles and the first job claim's own lookup. Each further job claim takes the place of one of them and shortens the wait by 8 cycles. Colliding claims ahead of the jobs wait as claims of unknown links do and take a job away.
+- Order of the jobs. With the jobs fixed, the order moves the figure by a few cycles, through the results taken in job order and the 6-cycle spacing of results on one word. ``scripts/claim_order.py`` is a cycle model of the lookups, the walk, the lanes and the result intake as described above; on workload slots 6 and 8 it differs from the testbench by one constant for each lane count. Its search over the layouts of one peer's 54 pairs (claims split, joined and reordered, claims of unknown links moved among them; 100 starts for each of two seeds, at 3 and at 4 lanes) found none more than 12 cycles longer at 4 lanes, and 10 at 3, than one claim on both ports behind 63 unknown links. The longest it found is 59 unknown links, then one peer's claims on port 1001 at subchannel 26, on port 1001 at 0 to 25, on port 1000 at 0 and 1, on port 1000 at 26 and on port 1000 at 2 to 25: each port's longest job goes ahead of shorter ones. The search is not a proof that no longer order exists.
+
+So the worst case is 54 jobs behind 59 to 63 claims that make no job, in the order that the search found, with 128 active peers. A slot with drops has at most 53 jobs behind the same wait and is not slower.
 A slot whose claims collide on every pair has few jobs and finishes sooner, whatever its number of drops.
 
-The workload run (bench run ``+case=workload``) carries these slots (runs, Revision 1.2). Measured from the last RE beat to the summary beat, at 4 lanes and with ``N_LANES`` set to 3 in a copy of the RTL:
+The workload run (bench run ``+case=workload``) carries these slots (runs, Report latency). Measured from the last RE beat to the summary beat, at 4 lanes and with ``N_LANES`` set to 3 in a copy of the RTL:
 
 .. list-table::
    :header-rows: 1
 
-   * - Slot
+   * - Workload slot
      - 4 lanes
      - 3 lanes
-   * - 54 jobs, no drop (two slots)
-     - 21,241
-     - 23,352
-   * - 53 jobs, 11 drops
+   * - 1 and 2, 54 jobs, back to back, job claims only
+     - 21,241 and 21,206
+     - 23,350 and 23,352
+   * - 3, 53 jobs behind 11 claims on the last pair (11 drops)
      - 21,293
      - 23,395
-   * - 64 claims on both ports of every subchannel: no job, 3,456 drops
+   * - 4, 64 claims on both ports of every subchannel: no job, 3,456 drops
      - 14,433
      - 14,433
-   * - 27 jobs on port 1000, 63 claims on port 1001: 1,701 drops
+   * - 5, 27 jobs on port 1000, 63 claims on port 1001: 1,701 drops
      - 17,600
      - 18,640
+   * - 6, 54 jobs from two claims behind 62 unknown links
+     - 21,710
+     - 23,807
+   * - 7, 53 jobs from two claims behind 62 claims on the last pair (62 drops)
+     - 21,694
+     - 23,783
+   * - 8, 54 jobs in the longest order found, behind 59 unknown links
+     - 21,724
+     - 23,817
 
-At 4 lanes the worst slot leaves 2,707 cycles of the bound, and at 3 lanes 605, so 3 stays the floor.
+At 4 lanes the worst slot leaves 2,276 cycles of the bound, and at 3 lanes 183, so 3 stays the floor.
+The margin at 3 lanes is less than half a lane round, and much more than the spread that the search found between orders.
 
 Timing plan
 -----------
