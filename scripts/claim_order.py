@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Search for the claim order that makes a slot's estimation phase longest.
 
-Usage: claim_order.py [LANES ...]   (default: 3 4)
+Usage: claim_order.py [--starts N] [--steps N] [--seeds A,B,...] [LANES ...]
+       (defaults: 100 starts of 5000 steps, seeds 11 and 12, lanes 3 and 4)
 
 A cycle model of the scheduler and lanes of revision 1.2, read from the RTL
 (zslm_scheduler, zslm_lane, zslm_state_update), with these parts:
@@ -156,17 +157,32 @@ NAMED = {
 
 
 def main():
-    lane_counts = [int(word) for word in sys.argv[1:]] or [3, 4]
-    for lanes in lane_counts:
+    arguments = sys.argv[1:]
+    options = {"--starts": "100", "--steps": "5000", "--seeds": "11,12"}
+    lane_counts = []
+    while arguments:
+        word = arguments.pop(0)
+        if word in options:
+            if not arguments:
+                raise SystemExit(__doc__)
+            options[word] = arguments.pop(0)
+        elif word.isdigit():
+            lane_counts.append(int(word))
+        else:
+            raise SystemExit(__doc__)
+    starts, steps = int(options["--starts"]), int(options["--steps"])
+    seeds = [int(seed) for seed in options["--seeds"].split(",")]
+    for lanes in lane_counts or [3, 4]:
         print(f"{lanes} lanes")
         base = estimation_cycles(expand(NAMED["one claim on both ports, 63 unknown links ahead"]), lanes)
         for name, runs in NAMED.items():
             print(f"  model {estimation_cycles(expand(runs), lanes)} cycles: {name}")
-        cycles, runs = search(lanes, seed=lanes)
-        text = ", ".join("unknown link" if run is None else f"{('1000', '1001', 'both')[run[0]]} {run[1]}-{run[2]}"
-                         for run in runs)
-        print(f"  longest found {cycles} cycles, {cycles - base:+d} against one claim on both ports: "
-              f"{CLAIMS - len(runs)} unknown links, then {text}")
+        for seed in seeds:
+            cycles, runs = search(lanes, seed, starts, steps)
+            text = ", ".join("unknown link" if run is None else f"{('1000', '1001', 'both')[run[0]]} {run[1]}-{run[2]}"
+                             for run in runs)
+            print(f"  seed {seed}: longest found {cycles} cycles, {cycles - base:+d} against one claim on both ports: "
+                  f"{CLAIMS - len(runs)} unknown links ahead, then {text}")
 
 
 if __name__ == "__main__":
