@@ -359,3 +359,33 @@ Figures that touch the SRAM macros are estimates, since the fakeram views are ty
      - 0 router markers
      - 2,236 s; every final DEF byte for byte
      - release_1_4.rst
+   * - workload slots with claims ahead of the jobs: the workload run at 4, 3 and 8 lanes, on revision 1.1 at 4 lanes, and the claim-order search
+     - 7b36ad3, eb9012e
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - worst slot 21,724 cycles (23,817 at 3 lanes, 18,112 at 8); revision 1.1 still over the bound on slots 4 and 5 (29,248); no order found more than 12 cycles slower than one claim on both ports
+     - report_latency.rst
+   * - ``std_full``, ``compact_full``, ``fast_full`` again, with the new workload: whole sign-off runs with ``--record``
+     - 7b36ad3
+     - SIGNOFF PASS, 29 passed each
+     - +21.9, +12.3, +20.1 (sign-off)
+     - 0
+     - +9.1, +7.7, +9.3 (sign-off)
+     - as before
+     - 0 judged
+     - report latency 21,724 cycles in each
+     - report_latency.rst
+   * - CI in a fresh clone with an empty HOME (``bash .ci/run``)
+     - eb9012e
+     - routed, early and layout sign-off checks
+     - +14.5 (release 1.0.1's flow)
+     - 0
+     - +6.95
+     - as before
+     - 0 router markers
+     - 2,070 s
+     - report_latency.rst
