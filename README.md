@@ -20,11 +20,11 @@ Each layout is laid out anew from the patched copy (eco/rev_1_1.patch, then eco/
 - `zamora_slm_compact`, in release 1.2's outline (`make signoff-compact`);
 - `zamora_slm_fast`, the 1.50 GHz grade, in release 1.1.1's outline (`make signoff-fast`).
 
-Every run below was made on the sources of commit cecd195; the commits after it change records, notes and documents only.
-Whole sign-off runs, each with `--record` (runs/release_1_4.rst): **SIGNOFF PASS** zamora_slm_std, 29 passed (run `std_full`); **SIGNOFF PASS** zamora_slm_compact, 29 passed (run `compact_full`); **SIGNOFF PASS** zamora_slm_fast, 29 passed (run `fast_full`); goals judged in each (report latency 21,293 cycles of 24,000, die area, and the compact's 66,800 um2).
-No run had the release bars (`--release`), and no release run was made in a fresh clone this time.
-Every own check of the three layouts passed, and every refusal run refused its broken copy (`make std-checks`, and the compact's and the grade's checks and hand-offs).
-CI (`bash .ci/run`, empty HOME) passed in 2,236 s in a fresh clone with the same sources, and there `make std-flow compact-flow fast-flow` rebuilt every final DEF byte for byte (standard grade 7f1664f421e9233b85b26db294c8cd4e, compact 42e8d33c7316a40c59a80b8798cd02f2, grade 68b51fac86aec7bb12968fbb1b49ef7b, the grade's synthesized netlist 72053adf98c72211e282fd300c06bd05).
+The layouts and their own checks were made on the sources of commit cecd195 (runs/release_1_4.rst). The workload case then gained three slots whose jobs wait behind claims that make no job, and the plan's worst case now counts the order of the claims (doc/plan.rst, section Latency; runs/report_latency.rst); the logic, the scripts and the layouts did not change.
+Whole sign-off runs on commit 7b36ad3, each with `--record` (runs/report_latency.rst): **SIGNOFF PASS** zamora_slm_std, 29 passed (run `std_full`); **SIGNOFF PASS** zamora_slm_compact, 29 passed (run `compact_full`); **SIGNOFF PASS** zamora_slm_fast, 29 passed (run `fast_full`); goals judged in each (report latency 21,724 cycles of 24,000, die area, and the compact's 66,800 um2).
+No run had the release bars (`--release`), and no release run was made in a fresh clone.
+The patched copy's checks (`make eco-latency latency-bad eco-xcheck xcheck-bad race race-bad bench-four-state bench-random`) passed again on commit 7b36ad3; the other own checks of the three layouts read only the layouts and passed on commit cecd195, and every refusal run refused its broken copy then.
+CI (`bash .ci/run`, empty HOME) passed in 2,070 s in a fresh clone of commit eb9012e. At commit b7f3090, with the same logic and scripts, `make std-flow compact-flow fast-flow` rebuilt every final DEF byte for byte in a fresh clone (standard grade 7f1664f421e9233b85b26db294c8cd4e, compact 42e8d33c7316a40c59a80b8798cd02f2, grade 68b51fac86aec7bb12968fbb1b49ef7b, the grade's synthesized netlist 72053adf98c72211e282fd300c06bd05); the working build's final DEFs have the same sums.
 
 The targets are the specification's, with the compact's outline and the grade's period and macro power.
 Figures are from those runs: sign-off's report, or an own check on the same layout in the same build.
@@ -45,11 +45,11 @@ Power, drop and SRAM path figures rest on the fakeram views and are estimates.
 | hold buffers | under 7% of cell area | 0.90% (`make std-cell-shares`) | 1.07% | 1.21% | met |
 | clock skew | 60 ps over flops and SRAM clock pins | 40.6 ps at SS, 29.6 ps at FF (`make std-clock-report`) | 44.2 ps, 29.1 ps | 40.0 ps, 41.9 ps | met |
 | insertion delay | 380 ps, 450 ps on the divided clock | 322.5 ps and 308.6 ps at SS | 325.4 ps and 306.8 ps | 320.4 ps and 304.5 ps | met |
-| static IR drop | 3% per rail at SS, feed every 40 um per rail | VDD 1.29%, VSS 1.68% (sign-off ir) | 1.98%, 1.64% | 1.27%, 1.81%, at the limits' macro power for 1.50 GHz | met |
-| power | | 271.0 mW at SS, workload run | 272.3 mW | 291.1 mW | |
+| static IR drop | 3% per rail at SS, feed every 40 um per rail | VDD 1.29%, VSS 1.69% (sign-off ir) | 1.98%, 1.64% | 1.27%, 1.81%, at the limits' macro power for 1.50 GHz | met |
+| power | | 271.8 mW at SS, workload run | 273.1 mW | 291.9 mW | |
 | wire length | | 728,210 um | 842,820 um | 726,340 um | |
 | RE bank to lane input, channel-state loop | 4 and 7 cycles | 4 and 7 at most (`make eco-latency`, the patched RTL, which every layout carries) | same | same | met |
-| report latency | 24,000 cycles from the last RE beat, for a slot that can start then | 21,293 cycles, the worst of the workload run's five slots, which include 53 jobs with 11 drops, 3,456 drops and 1,701 drops (sign-off goals, `bench_report_latency_cycles`) | same RTL, 21,293 | same RTL, 21,293 | met |
+| report latency | 24,000 cycles from the last RE beat, for a slot that can start then | 21,724 cycles, the worst of the workload run's eight slots, the plan's worst case: 54 jobs behind 59 claims that make no job, in the longest claim order found (sign-off goals, `bench_report_latency_cycles`); 23,817 with `N_LANES` set to 3 (testbench) | same RTL, 21,724 | same RTL, 21,724 | met |
 | no transfer while the logic behind the port is in reset | | the core ports take nothing from the fourth `clk` edge of a core reset, which resets their logic on the fifth (testbench run `reset_held,core_reset` and every run's reset check, in sign-off's bench and gate-level runs) | same RTL | same RTL | met |
 | equivalence | routed netlist equal to the patched RTL | proved (`make std-equivalence`; sign-off equiv and rtl) | proved (`make compact-equivalence`) | proved (`make fast-equivalence`) | met |
 | DRC and LVS | no class beyond a stock block's | sign-off drc and lvs pass (DRC sampled) | pass | pass | met |
@@ -61,6 +61,7 @@ Open and not checked (runs/std_layout.rst, runs/release_1_4.rst, doc/design_revi
 - From the 1.50 GHz grade's review, not taken: the peer-ID table's read flops stay far from the table on unbuffered wire (RF-1), hold into the banks' inputs rests on the fakeram's typical-only 50 ps hold (RF-2), the tree was not tuned to a common reference arrival (RF-3), and the flow's final report reads one SPEF for both corners (RF-5).
 - The flow reads the hold of the inputs on `clk` up to 9 ps better than sign-off, for a cause not found; the standard grade and the 1.50 GHz grade ask those inputs for 10 ps more hold in the flow.
 - Sign-off's `rtl` check leaves about 20 of 60,854 compare points on random cycles; the own equivalence check proves each final netlist.
+- The report bound's worst case rests on a search over claim orders with a cycle model, not a proof (scripts/claim_order.py): the orders it found differ by 12 cycles at most, and at 3 lanes, the plan's floor, the worst slot leaves 183 cycles of the bound (runs/report_latency.rst).
 - The testbench compares the summary's drop count only up to its saturation at 127, judges "the previous slot has finished" at the port (workload slot 2 has 637 cycles to spare), holds only the workload's slots to the bound, and keeps no register access waiting through `reset_held`'s reset (runs/revision_1_2.rst).
 - Older refusal runs still accept other failure lines than the expected ones: `compact-floorplan-bad`, the `check-lef-bad` runs, the `handoff-sdc-bad` runs, `clock-report-bad` and `cell-shares-bad`.
 - `make signoff-1.0.1` was not run this time; release 1.0.1's frozen database rebuilt byte for byte (final DEF 119677645d72b352fd05c9fbfd43aa43) and its hand-off, which the pin checks read, was rebuilt and read back.
@@ -101,7 +102,7 @@ Release 1.1.1's are from its run `release-1.1.1`. Power, drop and SRAM path figu
 | insertion delay | 380 ps, 450 ps on the divided clock | 322.0 ps and 302.3 ps at SS | 331.1 ps and 316.4 ps | met |
 | static IR drop | 3% per rail at SS, feed every 40 um per rail | VDD 1.42%, VSS 1.81% (sign-off ir) | 1.13%, 1.69% | met |
 | RE bank to lane input, channel-state loop | 4 and 7 cycles | 4 and 7 at most (`make eco-latency`, same RTL) | same | met |
-| report latency | 24,000 cycles | 21,241 cycles on that release's workload run, which had no drop (sign-off goals); 29,248 cycles on revision 1.1's RTL with today's workload run (runs/revision_1_2.rst) | 21,241; 29,248 | not met, mended in release 1.4 |
+| report latency | 24,000 cycles | 21,241 cycles on that release's workload run, which had no drop (sign-off goals); 29,248 cycles on revision 1.1's RTL with today's workload run (runs/report_latency.rst) | 21,241; 29,248 | not met, mended in release 1.4 |
 | equivalence | routed netlist equal to the RTL it was synthesized from | proved (`make fast-equivalence`; sign-off equiv and rtl) | proved | met |
 | DRC and LVS | as release 1.1.1 | sign-off drc and lvs pass | pass | met |
 | wire length | | 734,752 um | 731,846 um | |
@@ -140,7 +141,7 @@ Release 1.1.1's are from its run `release-1.1.1`. Power, drop and SRAM path figu
 | pins | clock, RE, SCI west; timer north; reports, AXI4-Lite east; scan north | every port on its edge, clk on the midline (`make compact-floorplan`, LEF check in `make handoff-compact`) | same edges | met |
 | layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7 (sign-off routing, `make compact-floorplan`) | same | met |
 | RE bank to lane input, channel-state loop | 4 and 7 cycles | 4 and 7 at most (`make eco-latency`, same RTL) | same | met |
-| report latency | 24,000 cycles | 21,241 cycles on that release's workload run, which had no drop (sign-off goals); 29,248 cycles on revision 1.1's RTL with today's workload run (runs/revision_1_2.rst) | 21,241; 29,248 | not met, mended in release 1.4 |
+| report latency | 24,000 cycles | 21,241 cycles on that release's workload run, which had no drop (sign-off goals); 29,248 cycles on revision 1.1's RTL with today's workload run (runs/report_latency.rst) | 21,241; 29,248 | not met, mended in release 1.4 |
 | equivalence | routed netlist equal to revision 1.1's RTL | proved (`make compact-equivalence`; sign-off equiv and rtl) | proved | met |
 | DRC and LVS | as release 1.1.1 | sign-off drc and lvs pass | pass | met |
 | wire length | | 783,488 um | 731,846 um | |
@@ -198,7 +199,7 @@ Figures on SRAM paths, and the power and drop figures, rest on the fakeram views
 | layers | signals M1 to M7, M8 and M9 power only | 0 nets above M7 (sign-off routing) | met |
 | RE bank to lane input | 4 cycles | 4 cycles at most (`make eco-latency`) | met |
 | channel-state read, update and write-back | 7 cycles | 7 cycles at most (`make eco-latency`) | met |
-| report latency | 24,000 cycles | 21,241 cycles on that release's workload run, which had no drop (sign-off goals); 29,248 cycles on revision 1.1's RTL with today's workload run (runs/revision_1_2.rst) | not met, mended in release 1.4 |
+| report latency | 24,000 cycles | 21,241 cycles on that release's workload run, which had no drop (sign-off goals); 29,248 cycles on revision 1.1's RTL with today's workload run (runs/report_latency.rst) | not met, mended in release 1.4 |
 | size | about 82,000 cells, 35 macros | 79,075 cells after synthesis at 4 lanes, which the frozen layout holds, and 10 more from the ECO; the resynthesis of the patched RTL, which sign-off counts, has 79,259 (`synth_cells`); 35 macros | met |
 | DRC and LVS | no class beyond a stock block's | DRC 0 judged (the deck samples 157 of 782 windows); LVS 0 shorts and 0 opens, SRAMs as black boxes | met |
 | ECO: cells added, removed, resized, moved | at most 15, 2, 4, 4 (plan, Revision 1.1) | 10, 0, 2, 0 (sign-off frozen and goals) | met |
